@@ -1,0 +1,339 @@
+BITTERN-MC verification model and test cases
+============================================
+
+The reference model is a bit-exact Python description of BITTERN-MC as seen
+at its ports. For a stimulus of command beats, register accesses and resets
+it gives every prediction beat the block must deliver (data, ``pred_strb``,
+``pred_last`` and order), the register values that software reads back, and
+``STATUS``. The test cases that the testbench runs are generated from it, so
+the model is the reference for both the samples and their order. It has no
+notion of time. Latency, throughput and the AXI traffic are checked by the
+RTL latency assertion and by the testbench.
+
+Model
+-----
+
+The filtering follows the process texts of the AV1 Bitstream and Decoding
+Process Specification, section 7.11.3, step by step. Each function cites its
+section. A command is predicted for the whole block as AV1 predicts it, and
+only then cut into beats in port order. The 64x64 parts, strips, warp
+sub-blocks and OBMC units therefore change the order of the samples, never
+their values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``model/av1_tables.py``
+     - ``SUBPEL_FILTERS``, ``WARPED_FILTERS`` and ``OBMC_MASKS``, typed from
+       the specification (sections 7.11.3.4, 7.11.3.5 and 7.11.3.9). The
+       coefficient ROMs of the RTL are generated from this file.
+   * - ``model/tile_code.py``
+     - tile encoder and decoder, malformed header rules
+   * - ``model/reference.py``
+     - configuration set, AXI memory image, reference planes read through
+       the tile code with frame-edge clamping, error flags of the tiles read
+   * - ``model/inter_pred.py``
+     - motion vector scaling without reference scaling (7.11.3.3), block
+       inter prediction with the 4-tap choice (7.11.3.4), block warp
+       (7.11.3.5), setup shear (7.11.3.6) and resolve divisor (7.11.3.7)
+   * - ``model/core.py``
+     - the block: simple, compound, warp and OBMC prediction with the
+       overlap blending (7.11.3.9, 7.11.3.10), output order and beats
+   * - ``model/command.py``
+     - command beat fields, packing and parsing, command errors
+   * - ``model/session.py``
+     - register file, commits, generations, ``STATUS``, stimulus ops and
+       expected beats of one case
+   * - ``model/frames.py``
+     - synthetic reference frames and their memory layout
+   * - ``model/gen_cases.py``
+     - the runs below
+   * - ``model/test_model.py``
+     - self-checks of the model and of the generated files
+
+Where the interface note leaves a choice to the model, we made these:
+
+* An OBMC neighbor is predicted over its own region by the block inter
+  prediction process, at the region's top-left sample, with the neighbor's
+  motion vector, filter types and reference. The region is
+  ``4*(length4_m1+1)`` wide and ``1 << above_depth_log2`` tall for an above
+  neighbor, and ``1 << left_depth_log2`` wide and ``4*(length4_m1+1)`` tall
+  for a left neighbor. The 4-tap choice is made from the region's width and
+  height, as AV1 makes it for its overlap prediction. The neighbor's samples
+  are clipped before blending, the mask is indexed by the row (above) or the
+  column (left) in the block, and the own prediction weighs ``m``.
+* Warp blocks are single-reference, so they use ``InterRound1`` = 11 and
+  the clip. Phases are taken from ``sx4`` and ``sy4`` as the block warp
+  process gives them. Rounding ``sx4`` and ``sy4`` down to a multiple of 64
+  first gives the same ``Warped_Filters`` rows, because alpha, beta, gamma
+  and delta are multiples of 64.
+* ``NEXT_GEN`` is incremented at each ``COMMIT`` write, and the committed set
+  carries the incremented value. The first commit after a register file
+  reset therefore has generation 1.
+* An error response on any of the three beats of a slot makes the tile 64
+  zeros, also on a beat past the code. The ``TILE`` flag is not checked
+  while an ``AXI`` flag is set, because the two are raised together or not
+  depending on which beat failed.
+* A ``k`` field above 11 is malformed for raw tiles too.
+* Error flags are predicted from the tiles whose samples the filters read.
+  The RTL may fetch more tiles of a footprint, so the cases keep damaged
+  tiles away from every other window.
+* After a reset that hits a commit in flight, ``CFG_PENDING`` and
+  ``ACTIVE_GEN`` are not checked until the next commit, or after an APB
+  reset until the second one, because the commit in flight may still land
+  after the first.
+* Compound samples are signed 16-bit values. The sharp filter can exceed 16
+  bits on contrived 10-bit content, so the model stops with an error if a
+  compound sample does not fit, and the frames never reach that.
+
+Test-case files
+---------------
+
+Each run has a directory ``tests/cases/<run>/`` with ``stim.hex``,
+``mem.hex`` and ``expect.hex``. The reference frames shared by all runs are
+in ``tests/cases/frames/mem.hex``. The testbench loads the shared frames
+first and then the run's own ``mem.hex``, whose beats replace those at the
+same address. Every file begins with the line
+``// generated by model/gen_cases.py; do not edit``, and each further line is
+one word in hexadecimal.
+
+``stim.hex`` holds one 320-bit word a line (80 digits). Bits 319:312 are the
+op, bits 311:256 the argument and bits 255:0 the data. The ops are executed
+in order by one stimulus thread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - name
+     - argument and data
+   * - 0x01
+     - command beat
+     - data is ``cmd_data``, arg[0] ``cmd_last``, arg[31:16] idle cycles
+       before the beat is presented, arg[55:40] command index (counting
+       every command from 0, dropped ones too). The op ends when the beat is
+       accepted.
+   * - 0x02
+     - APB write
+     - arg[11:0] address, data[31:0] write data, arg[12] ``apb_pslverr``
+       expected
+   * - 0x03
+     - APB read check
+     - arg[11:0] address, data[31:0] expected value, data[63:32] compare
+       mask, arg[12] ``apb_pslverr`` expected
+   * - 0x04
+     - wait
+     - arg[31:0] ``clk`` cycles
+   * - 0x05
+     - drain
+     - wait until every expected beat of the commands issued so far has been
+       received, with a timeout of arg[31:0] cycles (0 means 200000)
+   * - 0x06
+     - core reset
+     - ``rst_n`` low for arg[15:0] ``clk`` cycles (at least 64 and 4 ``pclk``
+       periods), arg[16] also holds ``presetn`` low
+   * - 0x07
+     - APB reset
+     - ``presetn`` low for arg[15:0] ``pclk`` cycles (at least 64 ``clk``
+       cycles)
+   * - 0x08
+     - poll
+     - repeat APB reads of arg[11:0] until the value masked by data[63:32]
+       equals data[31:0], with a timeout of 10000 ``pclk`` cycles
+   * - 0x09, 0x0A
+     - figure start, figure stop
+     - bracket the throughput window of the workload run
+   * - 0xFF
+     - end
+     -
+
+After a core reset the testbench discards the expected beats of every
+command issued before the reset that had not been fully received.
+
+``mem.hex`` holds one AXI beat a line (76 digits). Bits 303:296 are flags
+(bit 0 answers SLVERR, bit 1 DECERR), bits 295:256 the 32-byte aligned byte
+address and bits 255:0 the data. A line with flags 0xFF ends the list.
+Beats not listed read as zero with OKAY.
+
+``expect.hex`` holds one prediction beat a line (24 digits). Bits 95:80 are
+the command index, bits 79:69 zero, bit 68 ``pred_last``, bits 67:64
+``pred_strb`` and bits 63:0 ``pred_data``. A line with command index 0xFFFF
+ends the list.
+
+We check ``STATUS`` with a poll for the model's value followed by one read,
+because flags reach ``STATUS`` a few ``pclk`` cycles after they change in
+the core. A poll that never matches fails the run on its timeout.
+
+Reference frames
+----------------
+
+The shared memory holds eight frames of 320x192 luma samples with 4:2:0
+chroma, one for each reference slot in the default configuration. Frames 0
+to 3 hold 8-bit content and frames 4 to 7 10-bit content. The pictures are
+synthetic, with smooth areas, flat rectangles, slow gradients, sharp edges
+and noisy patches, so that the tiles cover the code widely (627 tiles with
+``k`` = 0, 1860 raw tiles and the rest packed with ``k`` from 2 to 9). The
+bits of a slot past its code are random, because the decoder must not use
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - ``REF_BASE[0..7]``
+     - 0x0080000F80, 0x12345670A0, 0x3FFFFFF000, 0x7A5A5A4020,
+       0x8000000060, 0xA5C3E12FE0, 0xDEADBEE3C0, 0xFFFFFE8040
+   * - ``LUMA_PITCH``, ``CHROMA_PITCH``
+     - 1984, 992 bytes
+   * - ``CB_OFFSET``, ``CR_OFFSET``
+     - 0x178E0, 0x1D620
+
+The pitches do not divide 4 KB, so tile rows start at every 32-byte offset
+of a page and many slots straddle a 4 KB boundary. The planes of slot 2 carry
+from bit 31 into bit 38 of the address, and those of slot 7 wrap at 40 bits
+to address 0. The
+edges run adds a second layout of its own (pitches 4064 and 2016, bases
+0x5555554FA0 and 0x00FFFFFFE0).
+
+Runs
+----
+
+Cycles in the table are the lane cycles at the filter bound with 4 lanes,
+from the model's own count of window rows and column groups. They are
+estimates for sizing the runs, not measurements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+     - commands
+     - samples
+     - cycles
+   * - ``basic``
+     - simple blocks of every side from 2 to 128 in luma and chroma, all 16
+       filter pairs, integer, half and other motion vectors, compound, 8-bit
+       and 10-bit video, odd frame sizes
+     - 82
+     - 61,132
+     - 19,000
+   * - ``workload``
+     - sustained mix by samples, luma with both chroma planes: 70%
+       translational (64x64, 32x32, 16x16, 8x8, a quarter compound), 15%
+       warp and 15% OBMC (16x16 and 32x32), back to back, with the figure
+       window
+     - 273
+     - 79,104
+     - 31,500
+   * - ``warp``
+     - the extremes of alpha, beta, gamma and delta that the validity test
+       allows, phases in all three segments of ``Warped_Filters`` including
+       rows 0 and 192, sub-blocks at every frame edge, 8x8 to 128x64 blocks
+     - 54
+     - 44,864
+     - 21,000
+   * - ``obmc``
+     - OBMC blocks from 8x8 to 128x128, one to four neighbors a side of
+       different widths, neighbors on the own and on other references,
+       unusual depths, chroma 4x4 and 4x16 blocks
+     - 43
+     - 55,568
+     - 28,300
+   * - ``edges``
+     - windows at every edge and corner reaching 1, 4, half the block and
+       the block plus 7 samples beyond the frame, windows wholly outside, for
+       simple, warp and OBMC blocks; 128-sample blocks whose motion changes
+       the super-tile count; a second memory layout
+     - 88
+     - 59,072
+     - 22,100
+   * - ``ring``
+     - long streams that wrap the slot ring several times, a 64x64 OBMC
+       part with eight neighbors on other references, compound order, idle
+       gaps (the testbench holds ``pred_ready`` low for long stretches)
+     - 122
+     - 45,296
+     - 17,900
+   * - ``errors``
+     - every command error, every malformed tile header, well-formed
+       unusual tiles (``k`` = 1, 10 and 11, longer codes than needed, raw
+       with a nonzero ``k``), SLVERR and DECERR on each beat of a slot and
+       past a 4 KB boundary, ``ERR_CLEAR``, ``COMMIT`` with ``ERR_CLEAR``,
+       frame start on a dropped command
+     - 72 (22 dropped)
+     - 3,584
+     - 1,700
+   * - ``config``
+     - register read-back and masks, unlisted addresses, writes to
+       ``STATUS``, commits in mid-frame, writes right after a commit,
+       several commits before a frame start, changes of mode, bit depth,
+       plane and references
+     - 51
+     - 7,616
+     - 4,400
+   * - ``resets``
+     - core reset at each ``clk`` offset 0 to 24 after a commit, APB reset
+       at each ``pclk`` offset 0 to 6 after a commit, each reset alone and
+       both together in mid-traffic, at the minimum lengths, with a command
+       beat or an APB access in the first cycle after release
+     - 180 (30 dropped)
+     - 16,928
+     - 7,100
+   * - ``random``
+     - random modes, sizes, planes, motion vectors, configurations, idle
+       gaps and dropped commands
+     - 153 (23 dropped)
+     - 31,948
+     - 16,100
+
+The whole of ``tests/cases`` takes 6.1 MB, of which the shared frames take
+2.6 MB.
+
+Self-checks
+-----------
+
+``model/test_model.py`` runs with ``python3`` alone and takes an optional
+directory of cases. We saw each check fail once on a deliberately broken
+copy of the model or of the generated files.
+
+* Every row of both filter tables sums to 128, the subpel phases mirror each
+  other, and the segments of ``Warped_Filters`` mirror and shift as they
+  should. The masks rise to 64. ``Div_Lut`` matches entries printed in the
+  specification.
+* The tile code round-trips random, flat, ramp and raw tiles, uses the
+  smallest ``k``, and decodes every malformed header as zeros.
+* A flat reference gives a flat prediction in every mode, an integer motion
+  vector copies the reference (times 16 for compound), and an OBMC block
+  whose neighbors carry its own motion equals the simple block.
+* The filter functions match a literal transcription of the loops of
+  sections 7.11.3.4 and 7.11.3.5 near and beyond the frame edges.
+* Every sample of a block is delivered once, with ``pred_last`` on the last
+  beat only and zeros in the fields without a sample.
+* Commands survive packing and parsing, and each command error is found.
+* Register masks and ``apb_pslverr`` follow the register table.
+* The generated files have the formats above, the errors, config and edges
+  runs give the same beats again when their files are replayed through the
+  model, and the committed cases are what the generator writes now.
+
+Regenerating
+------------
+
+The generator uses fixed seeds, so the files come out the same on every run.
+From the repository root::
+
+    make cases          # python3 model/gen_cases.py --out tests/cases
+    make model-check    # python3 model/test_model.py
+
+``make cases`` takes about 7 seconds and ``make model-check`` about 12.
+``python3 model/gen_cases.py --only warp obmc`` regenerates some runs only.
+
+Known gaps
+----------
+
+* The cases have not yet run against the RTL.
+* The model does not say which tiles a footprint fetches, so it cannot
+  predict an error flag from a damaged tile that no filter reads.
+* The throughput figure and the 17-cycle latency are not predicted here.

@@ -1,0 +1,58 @@
+{
+  "top": "bittern_mc",
+  "files": [
+    "rtl/bmc_pkg.sv",
+    "rtl/bmc_coef_pkg.sv",
+    "rtl/bmc_sync.sv",
+    "rtl/bmc_clock_gate.sv",
+    "rtl/bmc_sram.sv",
+    "rtl/bmc_reset.sv",
+    "rtl/bmc_apb.sv",
+    "rtl/bmc_cmd.sv",
+    "rtl/bmc_footprint.sv",
+    "rtl/bmc_axi_rd.sv",
+    "rtl/bmc_tile_dec.sv",
+    "rtl/bmc_tile_buf.sv",
+    "rtl/bmc_window_seq.sv",
+    "rtl/bmc_affine.sv",
+    "rtl/bmc_align.sv",
+    "rtl/bmc_lane.sv",
+    "rtl/bmc_obmc.sv",
+    "rtl/bmc_out.sv",
+    "rtl/bittern_mc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.7407, "target_ns": 0.7407},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "bittern_mc_tb",
+    "files": ["tb/bittern_mc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=basic",
+      "+test=workload",
+      "+test=warp",
+      "+test=obmc",
+      "+test=edges",
+      "+test=ring",
+      "+test=errors",
+      "+test=config",
+      "+test=resets +verilator+rand+reset+2 +seed=5",
+      "+test=random +seed=11"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/core.py",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/bittern_mc.sdc"]},
+  "goal": {"figure": "samples_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,127 @@
+BITTERN-MC design review
+========================
+
+The plan was reviewed against the specification's targets by working
+concrete cases through it: area and pins against the floorplan, timing
+budgets, clocks and resets, and the design's own hazards. Each finding below
+was fixed in the plan before the RTL was written, and each names the test or
+run that covers it. Findings D1 to D4 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 16-wide strip that read each window row once and held it for four
+       lane cycles delivered columns 4 to 15 at 18 to 20 cycles, and 2 lanes
+       up to 24.
+     - high
+     - Every lane cycle issues its own read of one column group. Latency is
+       defined with ``pred_ready`` high, and each stall cycle delays later
+       samples by one.
+     - RTL latency assertion in every bench run; ``test=workload`` holds
+       ``pred_ready`` high over all motion modes.
+   * - R2
+     - One word write per cycle and a footprint per OBMC neighbor gave a
+       fill bound of 1.9 to 2.1 samples per cycle.
+     - high
+     - A tile row is written as two words in one cycle; OBMC neighbor
+       windows on the own reference join its footprint when that adds at
+       most half; the fill runs a footprint ahead.
+     - ``FIGURE samples_per_kcycle`` of ``test=workload`` (goal 2200) and the
+       throughput derivation in the plan.
+   * - R3
+     - "Nearest 85,000 cells" picked 3 lanes, which reach only 1.55 samples
+       per cycle.
+     - high
+     - The sizing rule picks, among the values that reach the target, the
+       one nearest 85,000 cells, which is 4.
+     - Trial synthesis record in runs/ (4 and 2 lanes) and the workload run.
+   * - R4
+     - A 64-phase warp ROM cannot serve AV1's 193-row warp filter table;
+       zero shear with ``sx4`` near 65536 already needs row 128.
+     - high
+     - 193 x 8 warp ROM and an 8-bit phase index through every per-lane
+       copy.
+     - ``test=warp``: phases in all three table segments and shear extremes,
+       bit-exact against the model.
+   * - R5
+     - In a 16x16 OBMC unit the left pass covered columns 0 to 7 only, so
+       columns 8 to 15 had no read to deliver them; a FIFO hold gave the
+       wrong order with two above neighbors.
+     - high
+     - Hold addressed by position for one 16x16 unit; each sample leaves on
+       its last pass; credits per read; output order own-only, above-last,
+       left-last, each in raster order.
+     - ``test=obmc``: 8x8 to 128x128 with one to four neighbors a side, luma
+       and chroma, under the latency assertion.
+   * - R6
+     - A window wholly outside the frame (x = 0, MV.x = -40) fetched no tile,
+       so the sequencer waited forever or read don't-care data.
+     - high
+     - Every window is clamped to the plane before its tiles are chosen.
+     - ``test=edges`` at every edge and corner, for simple, warped and OBMC
+       blocks.
+   * - R7
+     - Copying the configuration only when idle never applied with frames
+       back to back, and could split a 40-bit base.
+     - high
+     - Double-buffered registers behind a commit; the committed set becomes
+       active at the next frame-start command.
+     - ``test=config``: commits at random points in mid-frame, several
+       commits before one frame start.
+   * - R8
+     - After ``rst_n`` the ports stayed live for about seven cycles, and
+       registers behind a closed clock gate never reset.
+     - high
+     - Port valid and ready gated by the raw reset too; clock gates forced on
+       in reset.
+     - ``test=resets`` (each reset alone and together, minimum length,
+       random start state, every cycle of a configuration transfer) and the
+       four-state reset simulation.
+   * - R9
+     - Rows in the 10 um SRAM pin channels are shorter than the tap step, so
+       the registers there would fail the tap rule.
+     - medium
+     - The floorplan script puts a tap in every channel row.
+     - CI floorplan check and ``signoff run --early`` on the placed layout.
+   * - R10
+     - With the whole compression tree in one stage, the H stages had 430,
+       40 and 330 ps of slack, a spread far above 80 ps.
+     - medium
+     - Stages split by logic depth: partial products and first counter
+       levels, remaining levels, then carry-propagate add and rounding.
+     - Per-stage slack script on the routed database at the slow corner.
+   * - D1
+     - A 64x128 OBMC block with neighbors on other references needed 281
+       slots while only its first quadrant split was by slot count; the
+       third left neighbor waited for slots that only the block could free.
+     - high
+     - Every block with a 128-sample side runs as 64x64 parts; all
+       footprints of a part fit in 256 slots together (201 at worst).
+     - ``test=obmc`` and ``test=ring`` with 64x128 and 128x128 OBMC blocks.
+   * - D2
+     - A 128x128 block split into quadrants only when its window needed more
+       than 128 slots, so moving the MV by one sample changed the output order.
+     - high
+     - The split depends on the block size only, and the order is specified
+       at the prediction port.
+     - ``test=edges``: 128-sample blocks whose MV changes the slot count.
+   * - D3
+     - A 4x16 chroma OBMC block delivers two samples a row in some passes,
+       and the port had no rule for partial beats.
+     - medium
+     - A beat never joins rows, each sample stays in the field of its column
+       modulo 4, and ``pred_strb`` marks the fields that hold samples.
+     - ``test=obmc`` chroma 4x4 and 4x16 blocks; 2-wide blocks in ``test=basic``.
+   * - D4
+     - Compound order could be read as per strip or per block, which changes
+       the store that reconstruction needs.
+     - medium
+     - Both references of each strip are delivered before the next strip.
+     - ``test=basic`` and ``test=ring`` compound blocks, compared in order.

@@ -1,0 +1,428 @@
+BITTERN-MC plan
+===============
+
+BITTERN-MC fetches compressed reference tiles over AXI, decodes them into a
+banked tile buffer, and filters prediction blocks out of that buffer for the
+reconstruction stage of a TV SoC's AV1 decoder. Each of the SoC's two decode
+cores has one. It runs on one core clock of 1.35 GHz (740.7 ps) in ASAP7 and
+is implemented as one flat level, ``bittern_mc``, with 16 ``fakeram_256x128``
+macros. The ports, command and tile formats, registers and output order are
+specified in the interface note; this plan covers the structure behind them.
+
+Units
+-----
+
+A block command enters from the west. The footprint generator turns it into
+windows of reference samples, allocates tile-buffer slots for them and asks
+the AXI read master for the tiles that cover them. The tile decompressor
+writes decoded words into the tile buffer. The window sequencer reads one
+column group of one window row per lane cycle, the alignment stage cuts the
+lanes' taps out of that row, and the lanes filter horizontally, then
+vertically. The OBMC blender finishes each sample, and the output buffer
+drives the prediction port on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - command intake
+     - ``bmc_cmd``
+     - assembles 1 to 3 beats, checks framing, queues 8 commands for the
+       footprint generator and the window sequencer
+   * - footprint generator
+     - ``bmc_footprint``
+     - windows, footprints and slot allocation, tile-row fetch requests
+   * - AXI read master
+     - ``bmc_axi_rd``
+     - bursts of whole tile slots, split at 4 KB and at 256 beats
+   * - tile decompressor
+     - ``bmc_tile_dec``
+     - header parse, residual reconstruction, two words a tile row
+   * - tile buffer
+     - ``bmc_tile_buf``
+     - 16 SRAMs behind ``bmc_sram``, bank arbiter, row-bank select
+   * - window sequencer
+     - ``bmc_window_seq``
+     - parts, strips, sub-blocks, units and passes; read addresses, credits,
+       per-lane control
+   * - affine phase unit
+     - ``bmc_affine``
+     - warp projection once per 8x8 sub-block, phase stepping
+   * - alignment
+     - ``bmc_align``
+     - rotation across column banks, sample shift, column clamp
+   * - filter lane (4)
+     - ``bmc_lane``
+     - 8-tap H filter, V history, 8-tap V filter, coefficient ROMs
+   * - OBMC blender
+     - ``bmc_obmc``
+     - position-addressed hold of one 16x16 unit, mask blend, rounding
+   * - output buffer
+     - ``bmc_out``
+     - 32 beats, credits, ``pred_*`` port, latency assertion
+   * - register file
+     - ``bmc_apb``
+     - APB3 on ``pclk``, configuration and status crossings
+   * - resets
+     - ``bmc_reset``
+     - synchronizer and registered distribution, one per clock
+
+Clock gates, synchronizers and SRAMs stand behind ``bmc_clock_gate``,
+``bmc_sync`` and ``bmc_sram``.
+
+Tile buffer
+-----------
+
+Tiles are 16x4 samples, and three adjacent tiles form a super-tile of 48x4
+samples, which is exactly 16 words of 12 samples. Each of the 16 SRAMs holds
+one word of every super-tile:
+
+* row bank ``r = y mod 4``, column bank ``c = (x mod 48) div 12``, SRAM address
+  = slot;
+* sample ``(x mod 48) mod 12`` of the word in bits ``10p+9:10p``; bits 127:120
+  are written as zero and never read. Samples are 10 bits for both depths.
+
+A tile row lies in two words of adjacent column banks (tile 0 of a
+super-tile in banks 0 and 1, tile 1 in 1 and 2, tile 2 in 2 and 3), so the
+decompressor writes a tile row in one cycle. Words 1 and 2 are shared by
+two tiles. A shared word is written once, after both tiles are decoded, from
+a carry of 4 rows by 8 samples; a word with only one fetched tile is written
+with don't-care data in the other part, which no read of that footprint uses.
+
+Footprints and slots
+~~~~~~~~~~~~~~~~~~~~
+
+A window is the set of reference samples that a filter reads for one output
+region, clamped to the plane: for a region of ``w`` by ``h`` samples at
+integer position ``(ix, iy)`` it is columns ``ix-3`` to ``ix+w+3`` and rows
+``iy-3`` to ``iy+h+3``, and for a warped part it is the union of the 15x15
+windows of its 8x8 sub-blocks. Since AV1 clamps every sample position, a
+window wholly outside the plane becomes one edge column or row.
+
+A footprint is the bounding rectangle of one or more windows in super-tiles
+and tile rows. It takes one slot per super-tile, at most 128. Slots are
+allocated in order, modulo 256, and released in order after the footprint's
+last read has issued. Tiles are not shared between footprints.
+
+* A block with a 128-sample side is processed as 64x64 parts, whatever its
+  mode and motion vector, so the output order never depends on the slot
+  count. The largest 64x64 part footprint is 3 super-tiles by 19 tile rows
+  (57 slots) for a simple window, and 4 by 25 (100) for a warped part at the
+  largest shear that AV1 allows.
+* An OBMC neighbor window on the block's own reference joins the own
+  footprint when the grown footprint is at most 1.5 times the own window's
+  and at most 128 slots. Otherwise it gets a footprint of its own.
+* All footprints of one part must fit in the 256 slots together, because the
+  part's first unit reads from all of them while the own footprint is still
+  live. The worst OBMC part (own window 57 slots, four above windows of 22
+  and four left windows of 14) needs 201. A part that did not fit would wait
+  forever for slots that only its own reads can free.
+
+Fill progress is kept per footprint as a count of completed tile rows. The
+sequencer reads a window row only after every tile row that it touches is
+filled. A read enables only the one or two SRAMs that hold its samples.
+Reads have priority over fills on the same SRAM. A fill that has waited 8
+cycles takes the SRAM, and the sequencer leaves that cycle empty. The bubble
+costs throughput only, never data.
+
+Pipeline and latency
+--------------------
+
+Windows are processed in units: simple blocks in strips 16 samples wide over
+the part's height (compound: reference 0, then reference 1, for each strip),
+warped blocks in 8x8 sub-blocks, and OBMC blocks in 16x16 units with up to
+three passes (own, above, left). Every lane cycle issues its own read of one
+column group of one window row, ``LANES + 7`` samples in at most two words of
+one row bank. The lanes take adjacent output columns of that row. Each lane
+keeps the last 7 H results of each of its columns, so the V filter for row
+``r - 7`` runs in the cycle after the H result of row ``r``.
+
+The latency is counted from the edge that launches a sample's last read
+address to the edge that loads it into ``pred_data`` with ``pred_ready`` high.
+It is 17 cycles in every mode, pass and unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - read address and chip enable registers at the SRAM pins
+   * - 1
+     - SRAM access
+   * - 2
+     - row-bank select, read data registers beside each column bank
+   * - 3
+     - rotation across column banks (transport to the centre)
+   * - 4
+     - sample shift and column clamp into the lane windows, H coefficients
+   * - 5 to 7
+     - H partial products and counter levels, remaining levels, carry-propagate
+       add and InterRound0
+   * - 8
+     - V window update, V coefficients
+   * - 9 to 11
+     - V partial products and counter levels, remaining levels, carry-propagate
+       add and InterRound1
+   * - 12
+     - clip or compound format, hold read
+   * - 13 to 14
+     - OBMC mask products, add and Round2 by 6
+   * - 15
+     - output buffer write
+   * - 16
+     - transport to the east edge
+   * - 17
+     - ``pred_data`` register
+
+The filter pipeline never stalls. The sequencer issues a read only when the
+output buffer has credit for the beat that the read completes, so a low
+``pred_ready`` fills the buffer instead of stopping the lanes, and each stall
+cycle delays the later beats by one cycle. Mode, rounding and phase fields
+travel with the data, one copy per lane per stage, so no pipeline flop needs
+a fanout above 24. Where a copy still exceeds 24 sinks it is cloned, and the
+clones are named ``*_dup<N>``. Pipeline registers carry their edge in their
+name (``*_s07``), which the stage-slack script uses to group endpoints.
+
+Each sample's latency is checked by an assertion in ``bmc_out``, because the
+testbench cannot reach inside the design. Its bookkeeping drives no output,
+so synthesis removes it.
+
+Throughput
+----------
+
+One lane produces one sample per cycle. An H pass over a window ``W`` wide
+and ``H + 7`` tall costs ``ceil(W / LANES) (H + 7)`` cycles. At 4 lanes the
+filter costs, per block type:
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - filter cycles
+     - samples
+     - samples per cycle
+   * - simple 64x64
+     - 4 strips x 4 x 71 = 1136
+     - 4096
+     - 3.61
+   * - simple 32x32
+     - 2 x 4 x 39 = 312
+     - 1024
+     - 3.28
+   * - simple 16x16
+     - 4 x 23 = 92
+     - 256
+     - 2.78
+   * - simple 8x8
+     - 2 x 15 = 30
+     - 64
+     - 2.13
+   * - simple 4x4 (chroma)
+     - 1 x 11 = 11
+     - 16
+     - 1.45
+   * - warp, per 8x8 sub-block
+     - 2 x 15 = 30
+     - 64
+     - 2.13
+   * - OBMC 16x16 (depth 8)
+     - 92 own + 60 above + 46 left = 198
+     - 256
+     - 1.29
+   * - OBMC 32x32 (depth 16)
+     - 368 own + 184 above + 184 left = 736
+     - 1024
+     - 1.39
+   * - OBMC 8x8 chroma (depth 4)
+     - 30 + 22 + 15 = 67
+     - 64
+     - 0.96
+
+The workload mix is by output samples, luma with both 4:2:0 chroma planes,
+so a third of each type's samples are chroma at half the size: 70%
+translational (64x64 25%, 32x32 30%, 16x16 10%, 8x8 5%, a quarter of them
+compound), 15% local warp and 15% OBMC (16x16 and 32x32 each). Weighting the
+cycles per sample gives 0.426 cycles per sample, or 2.35 samples per cycle at
+the filter bound. A compound pass counts its own samples and costs the same
+per sample as a single one.
+
+The decompressor decodes one tile row (16 samples) per cycle, at least 12 on
+average. A window ``a`` by ``b`` touches on average ``((a-1)/16 + 1)((b-1)/4 +
+1)`` tiles, so the fill costs 0.148 cycles per sample for the 64x64 type
+(with its chroma), 0.231 for 32x32, 0.45 for 16x16, 1.10 for 8x8, about 0.40
+for warp and 0.82 for OBMC with separate neighbor footprints. The mix gives
+0.389 cycles per sample, or 2.57 samples per cycle at 12 samples a cycle of
+decode. Taken block by block, the larger of the two is 0.462 cycles per
+sample (2.16), because small blocks are fill-bound and large ones
+filter-bound. The fill runs at least one footprint ahead of the reads, so
+the two overlap across blocks and the figure approaches the filter bound.
+The target of 2.2 therefore leaves about 6% of the 2.35 for bubbles from
+window changes, fill waits and arbitration, and the sequencer prepares each
+window while the previous one is read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - filter bound, samples per cycle
+   * - 2
+     - 1.18
+   * - 3
+     - 1.55
+   * - 4
+     - 2.35
+   * - 5
+     - 2.35
+
+Block widths are powers of two, so 3 and 5 lanes leave a lane idle in most
+cycles. Only 4 lanes reach 2.2, and 2 lanes carry 8K30. Among the values
+that reach the target we take the one nearest 85,000 cells, which is 4.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 740.7 ps
+     - everything except the register file
+   * - ``pclk``
+     - 10 ns
+     - ``bmc_apb``, asynchronous to ``clk``
+
+In scan shift both clocks run at 10 ns from the same ports.
+
+* Every register has a synchronous reset or none, because ASAP7 scan flops
+  have no asynchronous reset. ``rst_n`` and ``presetn`` each enter a
+  three-stage synchronizer in their own domain, and the synchronized reset is
+  distributed by a registered tree. Data registers have no reset.
+* While either reset is asserted, the ports behind it accept and offer
+  nothing. ``cmd_ready``, ``axi_arvalid``, ``axi_rready``, ``pred_valid`` and
+  ``apb_pready`` are gated by the raw reset as well as the synchronized one,
+  because the synchronizer and the tree take several cycles and AXI forbids
+  ARVALID during reset. These gates are bounded like other asynchronous
+  inputs.
+* Every clock gate is forced on while its domain's synchronized reset is
+  asserted, so gated registers with a synchronous reset see clock edges.
+* A core reset alone clears the command queue, footprints, fill and read
+  state, the output buffer and the core's configuration copies. The AXI slave
+  shares ``rst_n``, so no response from before the reset arrives after it. A
+  register file reset alone clears the registers; the core keeps its active
+  and pending configuration.
+* Configuration is double-buffered. The committed set crosses from ``pclk``
+  to ``clk`` as held data qualified by a synchronized four-phase request into
+  a pending copy, and becomes active at the next command with the frame-start
+  flag, once all earlier commands have left. Status crosses back the same
+  way as a held snapshot.
+* Minimum reset lengths are 64 ``clk`` cycles and 4 ``pclk`` cycles for
+  ``rst_n``, and 4 ``pclk`` cycles plus 64 ``clk`` cycles for ``presetn``. The
+  ``clk`` side needs three cycles to see the reset, up to six for the
+  registered tree, and the rest clears the lane pipeline and the credit
+  loop, whose longest path is the 17-stage read pipeline plus the output
+  buffer. The ``pclk`` side needs three cycles for its synchronizer and one to
+  return its handshake to idle, and each side must be held long enough for
+  the other side's handshake synchronizer to see the request or
+  acknowledge drop.
+* Scan is full scan with 17 chains, 0 to 15 on ``clk`` and 16 on ``pclk``.
+  ``scan_en`` drives the clock gates' test enable and ``test_mode`` bypasses the
+  reset synchronizers. No chain ends on a synchronizer's first stage.
+
+The design is one flat level, so flat timing across a hierarchy does not
+apply.
+
+Floorplan
+---------
+
+The core is a portrait rectangle, height to width 1.6:1, sized for 66%
+starting utilization (synthesized cells with scan flops and clock gates,
+plus macros, over the core area).
+
+* From the plan's estimate of about 93,000 cells (18,900 flops at 0.3645 um2
+  as scan flops, the rest at about 0.085 um2) the cells take about 13,200
+  um2 and the macros 16 x 16.72 x 84 = 22,470 um2. At 66% the core is about
+  54,000 um2, 184 um wide and 294 um tall. Trial synthesis corrects these
+  figures.
+* Two macro tiers of 84 um, north (row banks 0 and 1) and south (row banks 2
+  and 3), leave a logic band of about 126 um between them.
+* Each tier holds 8 macros as 4 face-to-face pairs, one pair for each column
+  bank. The left macro is mirrored so that its pins face the right one's
+  across a pin channel of about 10 um. Four pairs take 4 x (2 x 16.72 + 10)
+  = 174 um of the 184 um width. Column bank ``c`` sits at the same x in both
+  tiers, so its row-bank select lies in the band right below and above its
+  channels.
+* Macros keep R0 or MY, because their pins are on M4 on one vertical edge.
+  M5 to M7 are free over them.
+* The address, chip enable and write data registers of each SRAM are placed
+  in its channel. Channel rows are shorter than the tap step's minimum, so
+  the floorplan script places a tap in every channel row, and the CI
+  floorplan check counts taps per row.
+* Command pins are on the west edge, prediction pins on the east edge, AXI
+  and APB pins on the north edge, and test pins on the south edge. The lanes
+  sit in the east half of the band next to the prediction pins, and the
+  alignment stage at the band's centre, between the four row-select groups.
+
+Power and layers
+----------------
+
+Signals use M1 to M7, and M8 and M9 carry the top grid. Cell rails are on M1
+and M2, with straps on M5 and M6 and a macro grid on M5 over each SRAM's M4
+supply pins. Static IR drop is limited to 3% per rail, with 4 mW added for
+each SRAM macro. Vt is LVT by default, and SLVT is allowed on at most 28% of
+cells.
+
+Size estimate
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+   * - command intake
+     - 4,000
+     - 1,600
+   * - footprint generator, window sequencer, arbiter
+     - 7,000
+     - 900
+   * - affine phase unit
+     - 4,000
+     - 600
+   * - AXI read master
+     - 2,000
+     - 400
+   * - tile decompressor
+     - 8,000
+     - 1,500
+   * - tile buffer wrappers and row select
+     - 3,000
+     - 900
+   * - alignment
+     - 4,000
+     - 600
+   * - filter lanes, 4 x 12,000
+     - 48,000
+     - 7,200
+   * - OBMC blender
+     - 5,000
+     - 2,900
+   * - output buffer
+     - 2,500
+     - 1,600
+   * - register file, synchronizers, resets
+     - 1,500
+     - 700
+   * - total
+     - 89,000
+     - 18,900
+
+Keeping registers for the equivalence checks adds about 5%, so we expect
+about 93,000 cells. The count must stay under 110,000 cells, the sign-off
+capacity for one ASAP7 level on this machine.

@@ -16,6 +16,7 @@
     "rtl/bmc_window_seq.sv",
     "rtl/bmc_affine.sv",
     "rtl/bmc_align.sv",
+    "rtl/bmc_csa_tree.sv",
     "rtl/bmc_lane.sv",
     "rtl/bmc_obmc.sv",
     "rtl/bmc_out.sv",
@@ -23,16 +24,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.7407, "target_ns": 0.7407},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bittern_mc_tb",
-    "files": ["tb/bittern_mc_tb.sv"],
+    "files": [
+      "tb/bittern_mc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -50,9 +73,22 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/core.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/bittern_mc.sdc"]},
-  "goal": {"figure": "samples_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/bittern_mc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "samples_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

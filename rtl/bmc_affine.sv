@@ -1,0 +1,240 @@
+// Warp projection of each 8x8 sub-block and the per-sample filter phases of its reads.
+module bmc_affine
+  import bmc_pkg::*;
+#(
+  localparam int GROUP_BITS = (8 / LANES > 1) ? $clog2(8 / LANES) : 1
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+
+  input  logic                        proj_start,
+  input  logic [14:0]                 proj_src_x,        // (x + 8 j8 + 4) << subX
+  input  logic [14:0]                 proj_src_y,
+  input  logic                        proj_sub,          // chroma plane
+  input  bmc_warp_t                   proj_warp,         // held until proj_take
+  output logic                        proj_valid,
+  input  logic                        proj_take,
+  output logic signed [15:0]          proj_ix4,          // saturated to the reach of the plane
+  output logic signed [15:0]          proj_iy4,
+  output logic signed [20:0]          proj_hbase,        // H phase sum of window row 0, lane 0
+  output logic signed [20:0]          proj_vbase,        // V phase sum of output row 0, lane 0
+
+  input  logic                        step_issue,        // a warp read issues this cycle
+  input  logic                        step_first,        // first read of the sub-block
+  input  logic                        step_row_end,      // last read of a window row
+  input  logic                        step_vrow,         // the row completes an output row
+  input  logic [GROUP_BITS-1:0]       step_group,
+  input  logic signed [20:0]          step_hbase,
+  input  logic signed [20:0]          step_vbase,
+  input  logic signed [15:0]          step_alpha,
+  input  logic signed [15:0]          step_beta,
+  input  logic signed [15:0]          step_gamma,
+  input  logic signed [15:0]          step_delta,
+  output logic [LANES-1:0][7:0]       aff_hidx_s02,
+  output logic [LANES-1:0][7:0]       aff_vidx_s02,
+
+  output logic                        idle
+);
+
+  localparam int SRC_BITS = 15;
+  localparam int ACC_WIDTH = 48;
+  localparam int SUM_WIDTH = 21;
+  localparam int IX_LIMIT = 16383;
+
+  // Round2(sum, 10) + 64 is (sum + 512 + (64 << 10)) >> 10.
+  localparam logic signed [SUM_WIDTH-1:0] PHASE_OFFSET = 21'sd66048;
+
+  // PROJECTION
+  // dstX = wm2 srcX + wm3 srcY + wm0 is formed one bit of srcX and srcY per
+  // cycle, most significant first, in 15 cycles ahead of the sub-block's reads.
+  typedef enum logic [2:0] {
+    P_IDLE,
+    P_MULTIPLY,
+    P_OFFSET,
+    P_SPLIT,
+    P_BASE,
+    P_DONE
+  } proj_state_t;
+
+  proj_state_t                  proj_state;
+  logic [3:0]                   bit_count;
+  logic [SRC_BITS-1:0]          src_x;
+  logic [SRC_BITS-1:0]          src_y;
+  logic                         sub;
+  logic signed [ACC_WIDTH-1:0]  acc_x;
+  logic signed [ACC_WIDTH-1:0]  acc_y;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      proj_state <= P_IDLE;
+      bit_count <= '0;
+    end else begin
+      case (proj_state)
+        P_IDLE: begin
+          if (proj_start) begin
+            proj_state <= P_MULTIPLY;
+            bit_count <= 4'(SRC_BITS - 1);
+          end
+        end
+        P_MULTIPLY: begin
+          bit_count <= bit_count - 1'b1;
+          if (bit_count == '0) begin
+            proj_state <= P_OFFSET;
+          end
+        end
+        P_OFFSET: begin
+          proj_state <= P_SPLIT;
+        end
+        P_SPLIT: begin
+          proj_state <= P_BASE;
+        end
+        P_BASE: begin
+          proj_state <= P_DONE;
+        end
+        default: begin
+          if (proj_take) begin
+            proj_state <= P_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign proj_valid = proj_state == P_DONE;
+
+  // x4 = dstX >> subX; ix4 and sx4 are its integer and fraction.
+  logic signed [ACC_WIDTH-1:0] x4;
+  logic signed [ACC_WIDTH-1:0] y4;
+  logic signed [ACC_WIDTH-17:0] ix4_full;
+  logic signed [ACC_WIDTH-17:0] iy4_full;
+  logic signed [SUM_WIDTH-1:0]  sx4_adjusted;
+  logic signed [SUM_WIDTH-1:0]  sy4_adjusted;
+
+  assign x4 = acc_x >>> sub;
+  assign y4 = acc_y >>> sub;
+  assign ix4_full = x4[ACC_WIDTH-1:16];
+  assign iy4_full = y4[ACC_WIDTH-1:16];
+
+  // sx4 + alpha (-4) + beta (-4), rounded down to WARP_PARAM_REDUCE_BITS.
+  always_comb begin
+    sx4_adjusted = SUM_WIDTH'($signed({1'b0, x4[15:0]})) - 4 * SUM_WIDTH'(proj_warp.alpha) - 4 * SUM_WIDTH'(proj_warp.beta);
+    sy4_adjusted = SUM_WIDTH'($signed({1'b0, y4[15:0]})) - 4 * SUM_WIDTH'(proj_warp.gamma) - 4 * SUM_WIDTH'(proj_warp.delta);
+    sx4_adjusted[5:0] = 6'd0;
+    sy4_adjusted[5:0] = 6'd0;
+  end
+
+  function automatic logic signed [15:0] saturate(input logic signed [ACC_WIDTH-17:0] value);
+    if (value > IX_LIMIT) begin
+      return 16'(IX_LIMIT);
+    end
+    if (value < -IX_LIMIT - 1) begin
+      return 16'(-IX_LIMIT - 1);
+    end
+    return 16'(value);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    case (proj_state)
+      P_IDLE: begin
+        src_x <= proj_src_x;
+        src_y <= proj_src_y;
+        sub <= proj_sub;
+        acc_x <= '0;
+        acc_y <= '0;
+      end
+      P_MULTIPLY: begin
+        acc_x <= (acc_x <<< 1)
+               + (src_x[SRC_BITS-1] ? ACC_WIDTH'(proj_warp.wm2) : '0)
+               + (src_y[SRC_BITS-1] ? ACC_WIDTH'(proj_warp.wm3) : '0);
+        acc_y <= (acc_y <<< 1)
+               + (src_x[SRC_BITS-1] ? ACC_WIDTH'(proj_warp.wm4) : '0)
+               + (src_y[SRC_BITS-1] ? ACC_WIDTH'(proj_warp.wm5) : '0);
+        src_x <= src_x << 1;
+        src_y <= src_y << 1;
+      end
+      P_OFFSET: begin
+        acc_x <= acc_x + ACC_WIDTH'(proj_warp.wm0);
+        acc_y <= acc_y + ACC_WIDTH'(proj_warp.wm1);
+      end
+      P_SPLIT: begin
+        proj_ix4 <= saturate(ix4_full);
+        proj_iy4 <= saturate(iy4_full);
+        acc_x <= ACC_WIDTH'(sx4_adjusted);
+        acc_y <= ACC_WIDTH'(sy4_adjusted);
+      end
+      P_BASE: begin
+        // Window row 0 is i1 = -7, three rows above the i1 + 4 = 0 of the sum.
+        acc_x <= acc_x + ACC_WIDTH'(PHASE_OFFSET) - 3 * ACC_WIDTH'(proj_warp.beta);
+        acc_y <= acc_y + ACC_WIDTH'(PHASE_OFFSET);
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign proj_hbase = acc_x[SUM_WIDTH-1:0];
+  assign proj_vbase = acc_y[SUM_WIDTH-1:0];
+
+  // PHASE STEPPING
+  // The H sum steps by beta per window row and alpha per column, the V sum by
+  // delta per output row and gamma per column.
+  logic signed [SUM_WIDTH-1:0] h_row;
+  logic signed [SUM_WIDTH-1:0] v_row;
+  logic signed [SUM_WIDTH-1:0] h_now;
+  logic signed [SUM_WIDTH-1:0] v_now;
+
+  assign h_now = step_first ? step_hbase : h_row;
+  assign v_now = step_first ? step_vbase : v_row;
+
+  always_ff @(posedge clk) begin
+    if (step_issue) begin
+      h_row <= h_now + ((step_row_end) ? SUM_WIDTH'(step_beta) : '0);
+      v_row <= v_now + ((step_row_end && step_vrow) ? SUM_WIDTH'(step_delta) : '0);
+    end
+  end
+
+  // Lane j of group g is column LANES g + j of the sub-block.
+  logic signed [SUM_WIDTH-1:0] h_s00;
+  logic signed [SUM_WIDTH-1:0] v_s00;
+  logic signed [15:0]          alpha_s00;
+  logic signed [15:0]          gamma_s00;
+  logic [LANES-1:0][7:0]       hidx_s01;
+  logic [LANES-1:0][7:0]       vidx_s01;
+  logic                        valid_s00;
+  logic                        valid_s01;
+  logic                        valid_s02;
+
+  always_ff @(posedge clk) begin
+    h_s00 <= h_now + SUM_WIDTH'(LANES) * SUM_WIDTH'(step_group) * SUM_WIDTH'(step_alpha);
+    v_s00 <= v_now + SUM_WIDTH'(LANES) * SUM_WIDTH'(step_group) * SUM_WIDTH'(step_gamma);
+    alpha_s00 <= step_alpha;
+    gamma_s00 <= step_gamma;
+  end
+
+  for (genvar j = 0; j < LANES; j++) begin : g_lane
+    always_ff @(posedge clk) begin
+      hidx_s01[j] <= 8'((h_s00 + SUM_WIDTH'(j) * SUM_WIDTH'(alpha_s00)) >>> 10);
+      vidx_s01[j] <= 8'((v_s00 + SUM_WIDTH'(j) * SUM_WIDTH'(gamma_s00)) >>> 10);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    aff_hidx_s02 <= hidx_s01;
+    aff_vidx_s02 <= vidx_s01;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_s00 <= 1'b0;
+      valid_s01 <= 1'b0;
+      valid_s02 <= 1'b0;
+    end else begin
+      valid_s00 <= step_issue;
+      valid_s01 <= valid_s00;
+      valid_s02 <= valid_s01;
+    end
+  end
+
+  assign idle = (proj_state == P_IDLE) && !(valid_s00 || valid_s01 || valid_s02);
+
+endmodule

@@ -1,0 +1,328 @@
+BITTERN-MC testbench
+====================
+
+``tb/bittern_mc_tb.sv`` checks ``bittern_mc`` at its ports against the test
+cases of the reference model. We wrote it from the interface note alone. It
+instantiates the design once as ``dut``, holds ``scan_en``, ``test_mode`` and
+``scan_in`` low, and reaches nothing inside it. Each run reads one case from
+``tests/cases/<run>/`` (formats in the verification note), plays its
+stimulus, models the AXI memory, takes the prediction beats and compares
+every beat with the expected one.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - clock
+     - what it does
+   * - clock generators
+     - both
+     - ``clk`` with the period of ``+period_ns`` rounded to 1 ps, ``pclk``
+       at 10 ns starting 3.217 ns in, so that the two drift against each
+       other
+   * - stimulus thread
+     - both
+     - executes the ops of ``stim.hex`` in order: command beats, APB
+       accesses, waits, drains, resets, polls and the figure window
+   * - AXI read slave
+     - ``clk``
+     - accepts bursts, returns their beats in order from the memory image
+       with the response of each beat's flags (unlisted beats are zero and
+       OKAY), and holds a beat while ``axi_rready`` is low
+   * - prediction sink
+     - ``clk``
+     - drives ``pred_ready`` and compares each accepted beat with the next
+       expected one
+   * - reset monitors
+     - both
+     - check the outputs that must be low in reset
+   * - watchdog
+     - ``clk``
+     - ends a run after 1,000,000 cycles
+
+The bench drives every input at the falling edge of its clock and samples
+every output at a sample point 50 ps (``pclk``: 100 ps) before the rising
+edge. We moved to this scheme because Verilator resumed bench threads at a
+rising edge after the design's nonblocking updates, so a thread read
+``cmd_ready`` one cycle late and a command beat was lost. Nothing in the
+bench now shares a time step with a rising edge. The sample point assumes
+a design without delays (RTL, or a netlist simulated without SDF).
+
+Both resets are low from time zero and are released after 64 ``clk``
+cycles and five ``pclk`` rising edges, so the low time covers four whole
+``pclk`` periods. Reset ops assert their reset at a falling edge and stretch
+it to the same minimums. When both resets are low, the one whose port the
+next op uses rises last, at a falling edge of its own clock, so a command
+beat or an APB setup phase is presented in the first cycle after release.
+A command beat is accepted once ``cmd_ready`` is high at a sample point.
+An APB access has a setup and an access phase, and back-to-back accesses
+keep ``apb_psel`` high.
+
+While ``cmd_valid`` is low the bench puts random data on ``cmd_data`` and
+``cmd_last``, and while ``axi_rvalid`` is low random data on ``axi_rdata``,
+which the design must ignore. The workload run drives zeros there instead,
+to keep the power activity realistic.
+
+Backpressure and AXI timing
+---------------------------
+
+Every run except workload changes its profiles at random intervals, seeded
+by ``+seed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - random runs
+     - workload
+   * - ``pred_ready``
+     - for 100 to 2000 cycles at a time, high with a probability of 100%,
+       90%, 50% or 15%, or held low for 20 to 300 cycles (1000 to 6000 in
+       the ring run) and then 70%
+     - always high
+   * - ``axi_arready``
+     - for 300 to 3000 cycles at a time, high with a probability of 100%,
+       70% or 25%
+     - always high
+   * - read latency (address accepted to first data beat)
+     - 2 to 12, 10 to 80 or 60 to 250 cycles
+     - 16 cycles
+   * - gaps between read beats
+     - none, 10% or 50% of the cycles
+     - none
+
+The slave accepts any number of bursts, so several are outstanding whenever
+the design issues them back to back. ``axi_arready`` and ``axi_rvalid`` are
+gated by ``rst_n``. At the first sample point in a core reset the slave
+drops every outstanding burst, as an AXI slave on the same reset would.
+
+Checks
+------
+
+Any failed check prints ``BENCH FAIL at cycle N:`` with the reason and
+raises ``$error``. Verilator stops at the first ``$error``. Other simulators
+go on and stop after ten errors, and the run ends with ``BENCH FAIL``
+instead of ``BENCH PASS``.
+
+Prediction port:
+
+* Each accepted beat is compared with the next expected beat: ``pred_strb``
+  exactly, ``pred_data`` in the fields that ``pred_strb`` marks, and zero in
+  the fields that it does not mark.
+* ``pred_last`` must come exactly on the last beat of each command. The
+  message gives the beat count against the expected count.
+* ``pred_valid`` must stay high, with ``pred_data``, ``pred_strb`` and
+  ``pred_last`` unchanged, until the beat is taken.
+* ``pred_valid`` must not rise when no beat is outstanding, nor for a
+  command whose last beat has not been accepted yet. After the last
+  expected beat the bench waits 500 cycles for anything further.
+* After a core reset, the expected beats of every command that had a beat
+  accepted before the reset and was not fully received are discarded.
+  The beats of later commands must follow.
+
+AXI read master:
+
+* A burst must be 32-byte aligned, must not cross a 4 KB boundary and must
+  have a known address and length. Since ``axi_arlen`` has eight bits, a
+  burst can never exceed 256 beats.
+* Once ``axi_arvalid`` is high it must stay high, with ``axi_araddr`` and
+  ``axi_arlen`` stable, until the burst is accepted.
+
+Resets and unknown values:
+
+* ``cmd_ready``, ``axi_arvalid``, ``axi_rready`` and ``pred_valid`` must be
+  low at every ``clk`` sample point while ``rst_n`` is low, and
+  ``apb_pready`` at every ``pclk`` sample point while ``presetn`` is low.
+  The first four ``clk`` cycles and two ``pclk`` cycles of the run are not
+  judged, so that the initial reset can act.
+* After the first release, ``pred_valid`` and ``axi_arvalid`` must never be
+  unknown, and a beat with ``pred_valid`` high must carry known data.
+
+APB:
+
+* ``apb_pslverr`` must match every write and read op, and ``apb_prdata``
+  must match the read op's value under its mask.
+* ``apb_pready`` must be high in the first access cycle. Within eight
+  ``pclk`` cycles of a ``presetn`` release, wait states are allowed while
+  the register file leaves reset, up to 16 cycles.
+* A poll must match within 10,000 ``pclk`` cycles.
+
+Progress:
+
+* A command beat must be accepted within 200,000 cycles, a drain must
+  finish within its timeout (200,000 cycles by default), and all expected
+  beats must arrive within 200,000 cycles of the END op.
+* The watchdog ends a run that exceeds 1,000,000 cycles.
+* A case that cannot be read, a stimulus without END, an unknown op or
+  nonzero reserved bits in ``expect.hex`` fail the run too.
+
+The bench does not check the 17-cycle latency, which an assertion in the
+RTL checks for every sample.
+
+Runs
+----
+
+The runs are listed in ``design.json``. Each runs from the repository root,
+with ``+period_ns=0.7407`` appended. What each case contains is in the
+verification note.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - bench setting
+   * - ``+test=basic``
+     - random backpressure and AXI timing (also for the runs below unless
+       noted)
+   * - ``+test=workload``
+     - ``pred_ready`` high, fixed 16-cycle AXI latency, figure window
+   * - ``+test=warp``
+     -
+   * - ``+test=obmc``
+     -
+   * - ``+test=edges``
+     -
+   * - ``+test=ring``
+     - long ``pred_ready`` stalls of 1000 to 6000 cycles
+   * - ``+test=errors``
+     - SLVERR and DECERR responses from the case's memory flags
+   * - ``+test=config``
+     -
+   * - ``+test=resets +verilator+rand+reset+2 +seed=5``
+     - random start state of the design and of the bench's variables
+   * - ``+test=random +seed=11``
+     - another seed for the bench's own randomness
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - default
+     - meaning
+   * - ``+test=NAME``
+     - none, required
+     - case directory ``tests/cases/NAME/``. The shared
+       ``tests/cases/frames/mem.hex`` is loaded first if it exists, and the
+       case's own ``mem.hex`` replaces beats at the same address.
+   * - ``+seed=N``
+     - the simulator's own
+     - seed of ``$urandom``
+   * - ``+period_ns=P``
+     - 0.7407
+     - ``clk`` period in ns
+   * - ``+max_cycles=N``
+     - 1,000,000
+     - watchdog limit, for debugging
+
+A run prints a summary of the case, a line for each reset op, the totals
+(cycles, commands, beats, samples, beats dropped by resets, resets, AXI
+bursts and the most bursts outstanding), ``FIGURE cycles N`` and finally
+``BENCH PASS``. The workload run also prints ``FIGURE samples_per_kcycle
+N``, the samples of accepted beats times 1000 over the cycles between the
+FIGURE START and FIGURE STOP ops.
+
+Building and running
+--------------------
+
+``tb/sim.mk`` is included by the top-level Makefile. ``make sim`` builds the
+bench and runs every run, and ``make sim-one TEST=resets`` runs one. A run
+passes when the last line that the bench printed is ``BENCH PASS`` and no
+``BENCH FAIL`` or ``%Error`` appears. Logs are in ``build/tb/<run>.log``.
+The build is::
+
+    verilator --binary --timing -j 4 --assert -Wno-fatal --timescale 1ns/1ps \
+      --x-initial unique --x-assign unique --top-module bittern_mc_tb \
+      -Irtl/ -Mdir build/tb/obj -o Vbittern_mc_tb \
+      <files of design.json> tb/models/*.sv tb/bittern_mc_tb.sv
+
+The unique X options let ``+verilator+rand+reset+2`` randomize the start
+state. The RTL file list comes from ``design.json``, or from ``rtl/`` when
+that file is missing. As in sign-off, the folders of the RTL files are
+searched for modules that the list leaves out. ``tb/models/`` holds behavioural models of the
+tile-buffer SRAM (``fakeram_256x128``, a write replaces the word and the read
+port returns the old word) and of the clock gate cell
+(``ICGx1_ASAP7_75t_L``). They are for our own runs only. Sign-off brings its
+own models.
+
+The bench uses no DPI, writes no files and overrides no parameters. It is
+clean under Verilator's ``-Wall`` apart from two rules that the file waives
+with its reason (ZERODLY for the clock delays taken from a plusarg, and
+SYNCASYNCNET for the resets read at sample points). It also runs in a
+four-state simulator, where the unknown-value checks take effect.
+
+Seeing the checks fail
+----------------------
+
+Before the RTL existed we ran the bench against a stand-in ``bittern_mc``
+with the same ports and a small hand case, neither of which is committed.
+The stand-in passed, and one injected fault at a time made each check fire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - injected fault
+     - first failure reported
+   * - one data bit flipped
+     - ``pred_data ..., expected ...``
+   * - one strobe bit dropped
+     - ``pred_strb 1110, expected 1111``
+   * - data in an unmarked field
+     - ``field 0 is not marked but holds 1111``
+   * - ``pred_last`` one beat early, or never
+     - ``ended after 37 of 38 beats``, ``did not end on its last beat``
+   * - an extra beat after the last command
+     - ``pred_valid with no beat outstanding``
+   * - output of a two-beat command started after its first beat
+     - ``beat of command 1 before the command was sent``
+   * - ``pred_valid`` dropped, or data changed, during a stall
+     - ``pred_valid fell before the beat was taken``, ``beat changed while
+       waiting on pred_ready``
+   * - output state kept through a core reset
+     - mismatch on the first beat of the first command after the reset
+   * - ``cmd_ready``, ``axi_arvalid``, ``axi_rready``, ``pred_valid`` high in
+       reset, ``apb_pready`` high in register file reset
+     - ``... is not low in core reset``, ``apb_pready is not low in
+       register file reset``
+   * - unknown ``axi_arvalid`` or ``pred_valid`` after reset (four-state
+       simulator)
+     - ``axi_arvalid is unknown``, ``pred_valid is unknown``
+   * - a burst moved across a 4 KB boundary
+     - ``crosses a 4 KB boundary``
+   * - address changed, or ``axi_arvalid`` withdrawn, before acceptance
+     - ``AXI address or length changed``, ``axi_arvalid fell before the
+       burst ... was accepted``
+   * - wrong read data, missing ``apb_pslverr``
+     - ``prdata cafef10d, expected cafef00d``, ``pslverr 0, expected 1``
+   * - two wait states, ``apb_pready`` never high
+     - ``took 2 wait states``, ``got no apb_pready in 16 cycles``
+   * - status bit never set, engine stalled, last command lost
+     - poll, drain and END timeouts
+   * - ``cmd_ready`` stuck low
+     - ``command 6 beat not accepted in 200000 cycles``, and the watchdog
+       with ``+max_cycles=20000``
+   * - missing case or ``+test``
+     - ``cannot open tests/cases/nothing/stim.hex``, ``no +test=NAME given``
+
+The stand-in also passed with ``+verilator+rand+reset+2`` and
+``+verilator+rand+reset+1``. Those runs showed that reading a missing key
+of an associative array in Verilator inserts it with a random value, so the
+memory model looks a key up only after ``exists()``.
+
+Known gaps
+----------
+
+* The X checks take effect only in a four-state simulator. Verilator is
+  two-state.
+* ``scan_out`` is not observed, and the scan chains are not exercised.
+* The bench does not check that ``axi_rready`` stays high while bursts are
+  outstanding, although the interface note promises it. A low
+  ``axi_rready`` only slows the slave.
+* ``STATUS`` is checked only where the stimulus polls or reads it, and no
+  check waits on the exact ``pclk`` delay of a flag.
+* The throughput figure depends on the 16-cycle read latency of the workload
+  run and counts whole cycles between two ops, not between beats.
+* The sample point is 50 ps before the rising edge, so a netlist with
+  annotated delays longer than that would need an earlier sample point.

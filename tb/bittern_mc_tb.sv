@@ -1,0 +1,1038 @@
+`timescale 1ns/1ps
+
+// The bench drives every input on the falling edge of its clock and samples
+// every output at a sample point just before the rising edge. Nothing it does
+// shares a time step with a rising edge, so it cannot race the design's flops.
+// The checkers read both resets at those sample points, which the lint takes
+// for a synchronous use of an asynchronous reset.
+/* verilator lint_off ZERODLY */
+/* verilator lint_off SYNCASYNCNET */
+
+module bittern_mc_tb;
+
+  // RUN LIMITS
+  localparam int unsigned DEFAULT_MAX_CYCLES = 1_000_000;
+  localparam int unsigned DRAIN_TIMEOUT = 200_000;
+  localparam int unsigned END_TIMEOUT = 200_000;
+  localparam int unsigned END_QUIET_CYCLES = 500;
+  localparam int unsigned COMMAND_TIMEOUT = 200_000;
+  localparam int unsigned POLL_TIMEOUT = 10_000;       // pclk cycles
+  localparam int unsigned APB_WAIT_LIMIT = 16;         // pclk cycles
+  localparam int unsigned APB_RECOVERY = 8;            // pclk cycles after presetn rises
+  localparam int unsigned ERROR_LIMIT = 10;
+
+  // RESET LENGTHS
+  localparam int unsigned RESET_CLK_CYCLES = 64;
+  localparam int unsigned RESET_PCLK_CYCLES = 4;
+  localparam int unsigned RESET_SETTLE_CYCLES = 4;     // initial clk cycles before outputs are judged
+
+  // AXI SLAVE
+  localparam int unsigned WORKLOAD_AXI_LATENCY = 16;
+
+  // STIMULUS OPS
+  localparam logic [7:0] OP_COMMAND = 8'h01;
+  localparam logic [7:0] OP_APB_WRITE = 8'h02;
+  localparam logic [7:0] OP_APB_READ = 8'h03;
+  localparam logic [7:0] OP_WAIT = 8'h04;
+  localparam logic [7:0] OP_DRAIN = 8'h05;
+  localparam logic [7:0] OP_CORE_RESET = 8'h06;
+  localparam logic [7:0] OP_APB_RESET = 8'h07;
+  localparam logic [7:0] OP_POLL = 8'h08;
+  localparam logic [7:0] OP_FIGURE_START = 8'h09;
+  localparam logic [7:0] OP_FIGURE_STOP = 8'h0A;
+  localparam logic [7:0] OP_END = 8'hFF;
+
+  // CLOCKS
+  real         clk_period_ns;
+  real         clk_high_ns;
+  real         clk_low_ns;
+  real         sample_lead_ns;                         // sample point before each rising edge
+  logic        clk;
+  logic        pclk;
+  event        clk_sample;
+  event        pclk_sample;
+  int unsigned cycle;                                  // clk cycles since time zero
+  int unsigned pclk_cycle;
+  int unsigned start_clk;                              // start marks of the reset waits
+  int unsigned start_pclk;
+
+  initial begin
+    int period_ps;
+
+    clk_period_ns = 0.7407;
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    period_ps = $rtoi(clk_period_ns * 1000.0 + 0.5);
+    clk_high_ns = (period_ps / 2) / 1000.0;
+    clk_low_ns = (period_ps - period_ps / 2) / 1000.0;
+    sample_lead_ns = clk_low_ns > 0.2 ? 0.05 : clk_low_ns / 4.0;
+    cycle = 0;
+    clk = 1'b0;
+    forever begin
+      #(clk_low_ns - sample_lead_ns);
+      -> clk_sample;
+      #(sample_lead_ns);
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+      cycle = cycle + 1;
+    end
+  end
+
+  // The APB clock starts at an odd offset so that its edges drift against clk.
+  initial begin
+    pclk_cycle = 0;
+    pclk = 1'b0;
+    #3.217;
+    forever begin
+      pclk = 1'b1;
+      #5.0;
+      pclk = 1'b0;
+      pclk_cycle = pclk_cycle + 1;
+      #4.9;
+      -> pclk_sample;
+      #0.1;
+    end
+  end
+
+  // DESIGN PORTS
+  logic         rst_n;
+  logic         presetn;
+  logic         cmd_valid;
+  logic         cmd_ready;
+  logic         cmd_last;
+  logic [255:0] cmd_data;
+  logic         pred_valid;
+  logic         pred_ready;
+  logic         pred_last;
+  logic [3:0]   pred_strb;
+  logic [63:0]  pred_data;
+  logic [39:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [255:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en;
+  logic         test_mode;
+  logic [16:0]  scan_in;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0]  scan_out;                              // not observed in functional runs
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  bittern_mc dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .cmd_valid   (cmd_valid),
+    .cmd_ready   (cmd_ready),
+    .cmd_last    (cmd_last),
+    .cmd_data    (cmd_data),
+    .pred_valid  (pred_valid),
+    .pred_ready  (pred_ready),
+    .pred_last   (pred_last),
+    .pred_strb   (pred_strb),
+    .pred_data   (pred_data),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // RUN STATE
+  string       test_name;
+  bit          workload_run;                           // steady ready and fixed AXI latency
+  bit          ring_run;                               // long prediction stalls
+  int unsigned max_cycles;
+  int unsigned error_count;
+  bit          outputs_judged;                         // the initial reset has acted on clk
+  bit          apb_outputs_judged;                     // and on pclk
+  bit          core_released;                          // rst_n has risen at least once
+  int unsigned apb_release_pclk;                       // pclk_cycle when presetn last rose
+
+  task automatic fail(input string message);
+    error_count = error_count + 1;
+    $display("BENCH FAIL at cycle %0d: %s", cycle, message);
+    $error("%s", message);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: stopping after %0d errors", error_count);
+      $finish;
+    end
+  endtask
+
+  function automatic logic [255:0] junk_256();
+    return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  // TEST CASE FILES
+  typedef struct packed {
+    logic [15:0] command;
+    logic [10:0] zero;
+    logic        last;
+    logic [3:0]  strb;
+    logic [63:0] data;
+  } beat_t;
+
+  logic [319:0] file_words[$];
+  logic [319:0] ops[$];
+  beat_t        expected[$];
+  int unsigned  expected_position[$];                  // beat number within its command, from 1
+  int unsigned  command_beats[int unsigned];           // expected beats of each command
+  logic [257:0] memory[logic [39:0]];                  // response code and data of each AXI beat
+
+  function automatic bit load_words(input string path);
+    int           fd;
+    string        line;
+    logic [319:0] word;
+
+    file_words.delete();
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      return 1'b0;
+    end
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() >= 2 && line.substr(0, 1) == "//") begin
+        continue;
+      end
+      if ($sscanf(line, "%h", word) == 1) begin
+        file_words.push_back(word);
+      end
+    end
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  function automatic int unsigned add_memory();
+    int unsigned count;
+    logic [7:0]  flags;
+    logic [1:0]  response;
+
+    count = 0;
+    foreach (file_words[i]) begin
+      flags = file_words[i][303:296];
+      if (flags == 8'hFF) begin
+        break;
+      end
+      response = flags[1] ? 2'b11 : (flags[0] ? 2'b10 : 2'b00);
+      memory[file_words[i][295:256]] = {response, file_words[i][255:0]};
+      count = count + 1;
+    end
+    return count;
+  endfunction
+
+  task automatic load_case();
+    string       case_dir;
+    int unsigned memory_lines;
+    bit          ended;
+    beat_t       beat;
+    int unsigned position;
+
+    case_dir = {"tests/cases/", test_name, "/"};
+
+    memory_lines = 0;
+    if (load_words("tests/cases/frames/mem.hex")) begin
+      memory_lines = add_memory();
+    end
+    if (load_words({case_dir, "mem.hex"})) begin
+      memory_lines = memory_lines + add_memory();
+    end
+
+    if (!load_words({case_dir, "stim.hex"})) begin
+      fail({"cannot open ", case_dir, "stim.hex"});
+    end
+    ended = 1'b0;
+    foreach (file_words[i]) begin
+      ops.push_back(file_words[i]);
+      if (file_words[i][319:312] == OP_END) begin
+        ended = 1'b1;
+        break;
+      end
+    end
+    if (!ended) begin
+      fail("stim.hex has no END op");
+    end
+
+    if (!load_words({case_dir, "expect.hex"})) begin
+      fail({"cannot open ", case_dir, "expect.hex"});
+    end
+    position = 0;
+    foreach (file_words[i]) begin
+      beat = beat_t'(file_words[i][95:0]);
+      if (beat.command == 16'hFFFF) begin
+        break;
+      end
+      if (beat.zero != 11'd0) begin
+        fail($sformatf("expect.hex entry %0d has nonzero reserved bits", i + 1));
+      end
+      if (expected.size() != 0 && beat.command != expected[expected.size() - 1].command) begin
+        position = 0;
+      end
+      position = position + 1;
+      expected.push_back(beat);
+      expected_position.push_back(position);
+      command_beats[int'(beat.command)] = position;
+    end
+
+    $display("case %s: %0d ops, %0d expected beats of %0d commands, %0d memory beats",
+             test_name, ops.size(), expected.size(), command_beats.num(), memory_lines);
+  endtask
+
+  // COMMAND PROGRESS
+  int          highest_sent_command;                   // any beat accepted
+  int          last_complete_command;                  // last beat accepted
+  int          drop_through_command;                   // expected beats up to this command are void
+  int unsigned commands_sent;
+  int unsigned core_resets;
+  int unsigned apb_resets;
+  bit          at_clk_drive;                           // the stimulus thread stands at a clk falling edge
+  bit          at_pclk_drive;
+
+  // PREDICTION CHECKS
+  int unsigned expect_next;
+  int unsigned beats_received;
+  int unsigned samples_received;
+  int unsigned beats_dropped;
+  bit          hold_pending;
+  logic [68:0] hold_beat;
+
+  function automatic int unsigned popcount4(input logic [3:0] bits);
+    return int'(bits[0]) + int'(bits[1]) + int'(bits[2]) + int'(bits[3]);
+  endfunction
+
+  task automatic check_beat();
+    int unsigned command;
+    logic [3:0]  strb;
+    logic [63:0] data;
+    int unsigned position;
+    int unsigned total;
+
+    command = int'(expected[expect_next].command);
+    strb = expected[expect_next].strb;
+    data = expected[expect_next].data;
+    position = expected_position[expect_next];
+    total = command_beats[command];
+
+    if (pred_last === 1'b1 && !expected[expect_next].last) begin
+      fail($sformatf("command %0d ended after %0d of %0d beats", command, position, total));
+    end else if (pred_last !== 1'b1 && expected[expect_next].last) begin
+      fail($sformatf("command %0d did not end on its last beat (%0d)", command, total));
+    end
+
+    for (int j = 0; j < 4; j++) begin
+      if (pred_strb[j] !== 1'b1 && pred_data[16*j +: 16] !== 16'h0000) begin
+        fail($sformatf("command %0d beat %0d: field %0d is not marked but holds %h",
+                       command, position, j, pred_data[16*j +: 16]));
+      end
+    end
+
+    if (pred_strb !== strb) begin
+      fail($sformatf("command %0d beat %0d of %0d: pred_strb %b, expected %b",
+                     command, position, total, pred_strb, strb));
+    end else begin
+      for (int j = 0; j < 4; j++) begin
+        if (strb[j] && pred_data[16*j +: 16] !== data[16*j +: 16]) begin
+          fail($sformatf("command %0d beat %0d of %0d: pred_data %h, expected %h (strb %b)",
+                         command, position, total, pred_data, data, strb));
+          break;
+        end
+      end
+    end
+  endtask
+
+  always @(clk_sample) begin
+    if (rst_n === 1'b0) begin
+      hold_pending = 1'b0;
+      while (expect_next < expected.size() && int'(expected[expect_next].command) <= drop_through_command) begin
+        expect_next = expect_next + 1;
+        beats_dropped = beats_dropped + 1;
+      end
+    end else if (core_released) begin
+      if ($isunknown(pred_valid)) begin
+        fail("pred_valid is unknown");
+      end
+
+      if (hold_pending) begin
+        if (pred_valid !== 1'b1) begin
+          fail("pred_valid fell before the beat was taken");
+        end else if ({pred_last, pred_strb, pred_data} !== hold_beat) begin
+          fail($sformatf("beat changed while waiting on pred_ready: %h, was %h",
+                         {pred_last, pred_strb, pred_data}, hold_beat));
+        end
+      end
+
+      if (pred_valid === 1'b1) begin
+        if ($isunknown({pred_last, pred_strb, pred_data})) begin
+          fail("pred_valid is high with unknown pred_last, pred_strb or pred_data");
+        end
+        if (expect_next >= expected.size()) begin
+          fail($sformatf("pred_valid with no beat outstanding (%0d beats received)", beats_received));
+        end else if (int'(expected[expect_next].command) > last_complete_command) begin
+          fail($sformatf("beat of command %0d before the command was sent", expected[expect_next].command));
+        end else if (pred_ready === 1'b1) begin
+          check_beat();
+          expect_next = expect_next + 1;
+        end
+        if (pred_ready === 1'b1) begin
+          beats_received = beats_received + 1;
+          samples_received = samples_received + popcount4(pred_strb);
+        end
+      end
+
+      hold_pending = pred_valid === 1'b1 && pred_ready !== 1'b1;
+      hold_beat = {pred_last, pred_strb, pred_data};
+    end
+  end
+
+  // OUTPUTS IN RESET
+  always @(clk_sample) begin
+    if (outputs_judged && rst_n === 1'b0) begin
+      if (cmd_ready !== 1'b0) begin
+        fail("cmd_ready is not low in core reset");
+      end
+      if (axi_arvalid !== 1'b0) begin
+        fail("axi_arvalid is not low in core reset");
+      end
+      if (axi_rready !== 1'b0) begin
+        fail("axi_rready is not low in core reset");
+      end
+      if (pred_valid !== 1'b0) begin
+        fail("pred_valid is not low in core reset");
+      end
+    end
+  end
+
+  always @(pclk_sample) begin
+    if (apb_outputs_judged && presetn === 1'b0 && apb_pready !== 1'b0) begin
+      fail("apb_pready is not low in register file reset");
+    end
+  end
+
+  // PREDICTION BACKPRESSURE
+  int unsigned ready_percent;
+  int unsigned ready_phase_left;
+  int unsigned ready_stall_left;
+
+  function automatic void choose_ready_profile();
+    int unsigned pick;
+
+    pick = $urandom_range(99);
+    ready_phase_left = $urandom_range(2000, 100);
+    ready_stall_left = 0;
+    if (pick < 30) begin
+      ready_percent = 100;
+    end else if (pick < 50) begin
+      ready_percent = 90;
+    end else if (pick < 65) begin
+      ready_percent = 50;
+    end else if (pick < 80) begin
+      ready_percent = 15;
+    end else begin
+      ready_percent = 70;
+      ready_stall_left = ring_run ? $urandom_range(6000, 1000) : $urandom_range(300, 20);
+    end
+  endfunction
+
+  always begin
+    @(negedge clk);
+    if (workload_run) begin
+      pred_ready = 1'b1;
+    end else begin
+      if (ready_phase_left == 0) begin
+        choose_ready_profile();
+      end else begin
+        ready_phase_left = ready_phase_left - 1;
+      end
+      if (ready_stall_left != 0) begin
+        ready_stall_left = ready_stall_left - 1;
+        pred_ready = 1'b0;
+      end else begin
+        pred_ready = $urandom_range(99) < ready_percent;
+      end
+    end
+  end
+
+  // AXI READ SLAVE
+  typedef struct packed {
+    logic [39:0] address;
+    logic [7:0]  length;
+    logic [31:0] due;                                  // first cycle its data may return
+  } burst_t;
+
+  burst_t       bursts[$];
+  int unsigned  burst_beat;
+  int unsigned  bursts_accepted;
+  int unsigned  max_outstanding;
+  bit           ar_waiting;
+  logic [47:0]  ar_held;
+  int unsigned  arready_percent;
+  int unsigned  latency_min;
+  int unsigned  latency_max;
+  int unsigned  rgap_percent;
+  int unsigned  axi_phase_left;
+  logic         slave_arready;
+  logic         slave_rvalid;
+  logic         next_arready;
+  logic         next_rvalid;
+  logic         next_rlast;
+  logic [1:0]   next_rresp;
+  logic [255:0] next_rdata;
+
+  // AXI has one reset for both ends, so the slave's valid and ready fall with rst_n at once.
+  assign axi_arready = slave_arready & (rst_n === 1'b1);
+  assign axi_rvalid = slave_rvalid & (rst_n === 1'b1);
+
+  function automatic void choose_axi_profile();
+    int unsigned pick;
+
+    axi_phase_left = $urandom_range(3000, 300);
+    pick = $urandom_range(2);
+    arready_percent = pick == 0 ? 100 : (pick == 1 ? 70 : 25);
+    pick = $urandom_range(2);
+    latency_min = pick == 0 ? 2 : (pick == 1 ? 10 : 60);
+    latency_max = pick == 0 ? 12 : (pick == 1 ? 80 : 250);
+    pick = $urandom_range(2);
+    rgap_percent = pick == 0 ? 0 : (pick == 1 ? 10 : 50);
+  endfunction
+
+  task automatic accept_burst();
+    burst_t burst;
+
+    if ($isunknown({axi_araddr, axi_arlen})) begin
+      fail("AXI burst with unknown address or length");
+    end
+    if (axi_araddr[4:0] != 5'd0) begin
+      fail($sformatf("AXI burst at %h is not 32-byte aligned", axi_araddr));
+    end
+    if (int'(axi_araddr[11:0]) + (int'(axi_arlen) + 1) * 32 > 4096) begin
+      fail($sformatf("AXI burst at %h of %0d beats crosses a 4 KB boundary", axi_araddr, axi_arlen + 1));
+    end
+    burst.address = axi_araddr;
+    burst.length = axi_arlen;
+    if (workload_run) begin
+      burst.due = cycle + WORKLOAD_AXI_LATENCY;
+    end else begin
+      burst.due = cycle + $urandom_range(latency_max, latency_min);
+    end
+    bursts.push_back(burst);
+    bursts_accepted = bursts_accepted + 1;
+    if (bursts.size() > max_outstanding) begin
+      max_outstanding = bursts.size();
+    end
+  endtask
+
+  task automatic choose_read_beat();
+    logic [39:0]  address;
+    logic [257:0] entry;
+
+    // A lookup of a missing key may insert it, so it is guarded by exists().
+    address = bursts[0].address + (40'(burst_beat) << 5);
+    entry = '0;
+    if (memory.exists(address)) begin
+      entry = memory[address];
+    end
+    next_rvalid = 1'b1;
+    next_rresp = entry[257:256];
+    next_rdata = entry[255:0];
+    next_rlast = burst_beat == int'(bursts[0].length);
+  endtask
+
+  always begin
+    @(clk_sample);
+    if (rst_n !== 1'b1) begin
+      bursts.delete();
+      burst_beat = 0;
+      ar_waiting = 1'b0;
+      next_arready = 1'b0;
+      next_rvalid = 1'b0;
+      next_rlast = 1'b0;
+      next_rresp = 2'b00;
+      next_rdata = '0;
+    end else begin
+      if (core_released && $isunknown(axi_arvalid)) begin
+        fail("axi_arvalid is unknown");
+      end
+
+      // address channel
+      if (ar_waiting && axi_arvalid !== 1'b1) begin
+        fail($sformatf("axi_arvalid fell before the burst at %h was accepted", ar_held[47:8]));
+      end else if (ar_waiting && {axi_araddr, axi_arlen} !== ar_held) begin
+        fail($sformatf("AXI address or length changed before it was accepted: %h/%h, was %h/%h",
+                       axi_araddr, axi_arlen, ar_held[47:8], ar_held[7:0]));
+      end
+      if (axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
+        accept_burst();
+        ar_waiting = 1'b0;
+      end else begin
+        ar_waiting = axi_arvalid === 1'b1;
+      end
+      ar_held = {axi_araddr, axi_arlen};
+
+      // data channel
+      next_rvalid = slave_rvalid;
+      if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
+        next_rvalid = 1'b0;
+        if (burst_beat == int'(bursts[0].length)) begin
+          void'(bursts.pop_front());
+          burst_beat = 0;
+        end else begin
+          burst_beat = burst_beat + 1;
+        end
+      end
+      if (!next_rvalid) begin
+        if (bursts.size() != 0 && bursts[0].due <= cycle
+            && (workload_run || $urandom_range(99) >= rgap_percent)) begin
+          choose_read_beat();
+        end else begin
+          next_rlast = 1'b0;
+          next_rresp = 2'b00;
+          next_rdata = workload_run ? '0 : junk_256();
+        end
+      end
+
+      // backpressure for the next cycle
+      if (workload_run) begin
+        next_arready = 1'b1;
+      end else begin
+        if (axi_phase_left == 0) begin
+          choose_axi_profile();
+        end else begin
+          axi_phase_left = axi_phase_left - 1;
+        end
+        next_arready = $urandom_range(99) < arready_percent;
+      end
+    end
+
+    @(negedge clk);
+    slave_arready = next_arready;
+    slave_rvalid = next_rvalid;
+    axi_rlast = next_rlast;
+    axi_rresp = next_rresp;
+    axi_rdata = next_rdata;
+  end
+
+  // APB MASTER
+  logic [31:0] apb_read_data;                          // last completed access
+  logic        apb_error;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data);
+    int unsigned waits;
+    bit          recovering;
+
+    if (!at_pclk_drive) begin
+      @(negedge pclk);
+    end
+    recovering = pclk_cycle - apb_release_pclk <= APB_RECOVERY;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? write_data : 32'd0;
+
+    @(negedge pclk);
+    apb_penable = 1'b1;
+
+    waits = 0;
+    @(pclk_sample);
+    while (apb_pready !== 1'b1 && waits < APB_WAIT_LIMIT) begin
+      waits = waits + 1;
+      @(pclk_sample);
+    end
+    if (apb_pready !== 1'b1) begin
+      fail($sformatf("APB access to %h got no apb_pready in %0d cycles", address, APB_WAIT_LIMIT));
+    end else if (waits != 0 && !recovering) begin
+      fail($sformatf("APB access to %h took %0d wait states", address, waits));
+    end
+    apb_read_data = apb_prdata;
+    apb_error = apb_pslverr;
+
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    at_pclk_drive = 1'b1;
+    at_clk_drive = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] value, input logic error_expected);
+    apb_access(1'b1, address, value);
+    if (apb_error !== error_expected) begin
+      fail($sformatf("APB write to %h: pslverr %b, expected %b", address, apb_error, error_expected));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask,
+                          input logic error_expected);
+    apb_access(1'b0, address, 32'd0);
+    if (apb_error !== error_expected) begin
+      fail($sformatf("APB read of %h: pslverr %b, expected %b", address, apb_error, error_expected));
+    end
+    if ((apb_read_data & mask) !== (value & mask)) begin
+      fail($sformatf("APB read of %h: prdata %h, expected %h under mask %h",
+                     address, apb_read_data, value, mask));
+    end
+  endtask
+
+  task automatic apb_poll(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask);
+    int unsigned start;
+
+    start = pclk_cycle;
+    forever begin
+      apb_access(1'b0, address, 32'd0);
+      if ((apb_read_data & mask) === (value & mask)) begin
+        break;
+      end
+      if (pclk_cycle - start > POLL_TIMEOUT) begin
+        fail($sformatf("poll of %h timed out: prdata %h, waiting for %h under mask %h",
+                       address, apb_read_data, value, mask));
+        break;
+      end
+    end
+  endtask
+
+  // COMMAND PORT
+  task automatic send_command_beat(input int index, input int unsigned idle, input logic last,
+                                   input logic [255:0] data);
+    int unsigned waited;
+
+    if (!at_clk_drive) begin
+      @(negedge clk);
+    end
+    repeat (idle) @(negedge clk);
+    cmd_valid = 1'b1;
+    cmd_data = data;
+    cmd_last = last;
+
+    waited = 0;
+    do begin
+      @(clk_sample);
+      waited = waited + 1;
+    end while (cmd_ready !== 1'b1 && waited < COMMAND_TIMEOUT);
+    if (cmd_ready !== 1'b1) begin
+      fail($sformatf("command %0d beat not accepted in %0d cycles", index, COMMAND_TIMEOUT));
+    end
+
+    if (index > highest_sent_command) begin
+      highest_sent_command = index;
+    end
+    if (last) begin
+      last_complete_command = index;
+      commands_sent = commands_sent + 1;
+    end
+
+    @(negedge clk);
+    cmd_valid = 1'b0;
+    cmd_data = workload_run ? '0 : junk_256();
+    cmd_last = workload_run ? 1'b0 : 1'($urandom_range(1));
+    at_clk_drive = 1'b1;
+    at_pclk_drive = 1'b0;
+  endtask
+
+  // RESETS
+  // With both resets low, the one whose port the next op uses is released last,
+  // at a falling edge of its own clock, so that the op starts in its first cycle.
+  task automatic release_resets(input bit with_apb, input bit apb_next);
+    if (with_apb && apb_next) begin
+      rst_n = 1'b1;
+      @(negedge pclk);
+      presetn = 1'b1;
+      apb_release_pclk = pclk_cycle;
+      at_pclk_drive = 1'b1;
+      at_clk_drive = 1'b0;
+    end else begin
+      if (with_apb) begin
+        presetn = 1'b1;
+        apb_release_pclk = pclk_cycle;
+      end
+      rst_n = 1'b1;
+      at_clk_drive = 1'b1;
+      at_pclk_drive = 1'b0;
+    end
+  endtask
+
+  task automatic core_reset(input int unsigned length, input bit with_apb, input bit apb_next);
+    int unsigned clk_cycles;
+
+    clk_cycles = length < RESET_CLK_CYCLES ? RESET_CLK_CYCLES : length;
+    if (!at_clk_drive) begin
+      @(negedge clk);
+    end
+    drop_through_command = highest_sent_command;
+    rst_n = 1'b0;
+    core_resets = core_resets + 1;
+    if (with_apb) begin
+      presetn = 1'b0;
+      apb_resets = apb_resets + 1;
+      $display("cycle %0d: core and register file reset, commands up to %0d dropped", cycle, drop_through_command);
+    end else begin
+      $display("cycle %0d: core reset, commands up to %0d dropped", cycle, drop_through_command);
+    end
+
+    // One extra pclk edge makes the low time more than four whole periods.
+    // Counted in sequence, because a fork here breaks Verilator's split output.
+    start_pclk = pclk_cycle;
+    repeat (clk_cycles) @(negedge clk);
+    while (pclk_cycle - start_pclk < RESET_PCLK_CYCLES + 2) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    release_resets(with_apb, apb_next);
+  endtask
+
+  task automatic apb_reset(input int unsigned length);
+    int unsigned pclk_cycles;
+
+    pclk_cycles = length < RESET_PCLK_CYCLES ? RESET_PCLK_CYCLES : length;
+    if (!at_pclk_drive) begin
+      @(negedge pclk);
+    end
+    presetn = 1'b0;
+    apb_resets = apb_resets + 1;
+    $display("cycle %0d: register file reset", cycle);
+    start_clk = cycle;
+    repeat (pclk_cycles) @(negedge pclk);
+    while (cycle - start_clk < RESET_CLK_CYCLES + 1) begin
+      @(negedge pclk);
+    end
+    @(negedge pclk);
+    presetn = 1'b1;
+    apb_release_pclk = pclk_cycle;
+    at_pclk_drive = 1'b1;
+    at_clk_drive = 1'b0;
+  endtask
+
+  function automatic bit is_apb_op(input logic [7:0] op);
+    return op == OP_APB_WRITE || op == OP_APB_READ || op == OP_POLL;
+  endfunction
+
+  // DRAIN
+  function automatic bit drained(input int through_command);
+    return expect_next >= expected.size() || int'(expected[expect_next].command) > through_command;
+  endfunction
+
+  task automatic drain(input int unsigned timeout);
+    int unsigned limit;
+    int unsigned waited;
+
+    limit = timeout == 0 ? DRAIN_TIMEOUT : timeout;
+    waited = 0;
+    while (!drained(last_complete_command) && waited < limit) begin
+      @(clk_sample);
+      waited = waited + 1;
+      at_clk_drive = 1'b0;
+      at_pclk_drive = 1'b0;
+    end
+    if (!drained(last_complete_command)) begin
+      fail($sformatf("drain timed out after %0d cycles waiting on command %0d beat %0d",
+                     limit, expected[expect_next].command, expected_position[expect_next]));
+    end
+  endtask
+
+  // THROUGHPUT WINDOW
+  bit          figure_open;
+  bit          figure_done;
+  int unsigned figure_start_cycle;
+  int unsigned figure_start_samples;
+  int unsigned figure_cycles;
+  int unsigned figure_samples;
+
+  // STIMULUS
+  initial begin
+    int          seed;
+    int unsigned waited;
+
+    error_count = 0;
+    outputs_judged = 1'b0;
+    apb_outputs_judged = 1'b0;
+    core_released = 1'b0;
+    apb_release_pclk = 0;
+    apb_read_data = '0;
+    apb_error = 1'b0;
+    highest_sent_command = -1;
+    last_complete_command = -1;
+    drop_through_command = -1;
+    commands_sent = 0;
+    core_resets = 0;
+    apb_resets = 0;
+    at_clk_drive = 1'b0;
+    at_pclk_drive = 1'b0;
+    expect_next = 0;
+    beats_received = 0;
+    samples_received = 0;
+    beats_dropped = 0;
+    hold_pending = 1'b0;
+    hold_beat = '0;
+    ready_percent = 100;
+    ready_phase_left = 0;
+    ready_stall_left = 0;
+    burst_beat = 0;
+    bursts_accepted = 0;
+    max_outstanding = 0;
+    ar_waiting = 1'b0;
+    ar_held = '0;
+    arready_percent = 100;
+    latency_min = 2;
+    latency_max = 12;
+    rgap_percent = 0;
+    axi_phase_left = 0;
+    figure_open = 1'b0;
+    figure_done = 1'b0;
+    figure_start_cycle = 0;
+    figure_start_samples = 0;
+    figure_cycles = 0;
+    figure_samples = 0;
+
+    // resets asserted from time zero
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    cmd_valid = 1'b0;
+    cmd_last = 1'b0;
+    cmd_data = '0;
+    pred_ready = 1'b0;
+    slave_arready = 1'b0;
+    slave_rvalid = 1'b0;
+    axi_rlast = 1'b0;
+    axi_rresp = 2'b00;
+    axi_rdata = '0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    // plusargs
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "";
+      fail("no +test=NAME given");
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    max_cycles = DEFAULT_MAX_CYCLES;
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    workload_run = test_name == "workload";
+    ring_run = test_name == "ring";
+    $display("test %s, clk period %0.4f ns", test_name, clk_period_ns);
+
+    load_case();
+
+    // initial reset
+    start_clk = cycle;
+    start_pclk = pclk_cycle;
+    while (cycle - start_clk < RESET_CLK_CYCLES || pclk_cycle - start_pclk < RESET_PCLK_CYCLES + 2) begin
+      @(negedge clk);
+      if (cycle - start_clk >= RESET_SETTLE_CYCLES) begin
+        outputs_judged = 1'b1;
+      end
+      if (pclk_cycle - start_pclk >= 2) begin
+        apb_outputs_judged = 1'b1;
+      end
+    end
+    @(negedge clk);
+    core_released = 1'b1;
+    release_resets(1'b1, ops.size() != 0 && is_apb_op(ops[0][319:312]));
+
+    // Fields of an op word: op [319:312], argument [311:256], data [255:0].
+    foreach (ops[i]) begin
+      case (ops[i][319:312])
+        OP_COMMAND: send_command_beat(int'(ops[i][311:296]), int'(ops[i][287:272]), ops[i][256], ops[i][255:0]);
+        OP_APB_WRITE: apb_write(ops[i][267:256], ops[i][31:0], ops[i][268]);
+        OP_APB_READ: apb_read(ops[i][267:256], ops[i][31:0], ops[i][63:32], ops[i][268]);
+        OP_WAIT: begin
+          if (ops[i][287:256] != 32'd0) begin
+            repeat (int'(ops[i][287:256])) @(negedge clk);
+            at_clk_drive = 1'b1;
+            at_pclk_drive = 1'b0;
+          end
+        end
+        OP_DRAIN: drain(int'(ops[i][287:256]));
+        OP_CORE_RESET: core_reset(int'(ops[i][271:256]), ops[i][272],
+                                  i + 1 < ops.size() && is_apb_op(ops[i + 1][319:312]));
+        OP_APB_RESET: apb_reset(int'(ops[i][271:256]));
+        OP_POLL: apb_poll(ops[i][267:256], ops[i][31:0], ops[i][63:32]);
+        OP_FIGURE_START: begin
+          figure_open = 1'b1;
+          figure_start_cycle = cycle;
+          figure_start_samples = samples_received;
+        end
+        OP_FIGURE_STOP: begin
+          if (!figure_open) begin
+            fail("FIGURE STOP without FIGURE START");
+          end
+          figure_open = 1'b0;
+          figure_done = 1'b1;
+          figure_cycles = figure_cycles + (cycle - figure_start_cycle);
+          figure_samples = figure_samples + (samples_received - figure_start_samples);
+        end
+        OP_END: break;
+        default: fail($sformatf("unknown op %h at stimulus line %0d", ops[i][319:312], i + 1));
+      endcase
+    end
+
+    // every expected beat, then a quiet spell
+    waited = 0;
+    while (expect_next < expected.size() && waited < END_TIMEOUT) begin
+      @(clk_sample);
+      waited = waited + 1;
+    end
+    if (expect_next < expected.size()) begin
+      fail($sformatf("%0d expected beats never arrived, the first of command %0d beat %0d",
+                     expected.size() - expect_next, expected[expect_next].command,
+                     expected_position[expect_next]));
+    end
+    repeat (END_QUIET_CYCLES) @(clk_sample);
+
+    $display("cycles %0d, commands %0d, beats %0d, samples %0d, beats dropped by reset %0d",
+             cycle, commands_sent, beats_received, samples_received, beats_dropped);
+    $display("core resets %0d, register file resets %0d, AXI bursts %0d, most outstanding %0d",
+             core_resets, apb_resets, bursts_accepted, max_outstanding);
+    if (figure_done && figure_cycles != 0) begin
+      $display("FIGURE samples_per_kcycle %0d", (longint'(figure_samples) * 1000) / longint'(figure_cycles));
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  always @(clk_sample) begin
+    if (cycle >= max_cycles) begin
+      fail($sformatf("watchdog: run exceeded %0d cycles", max_cycles));
+      $finish;
+    end
+  end
+
+endmodule

@@ -39,7 +39,7 @@ Configuration
   ``STATUS.COMMIT_BUSY`` low before the first command of the frame that
   needs it. That command carries the frame-start flag.
 * After a reset of either domain, commit the configuration again.
-* Hold ``rst_n`` low for at least 64 ``clk`` cycles and 4 ``pclk`` cycles, and
+* Hold ``rst_n`` low for at least 64 ``clk`` cycles and 7 ``pclk`` cycles, and
   ``presetn`` for at least 4 ``pclk`` cycles and 64 ``clk`` cycles. Both clocks
   must run during a reset.
 

@@ -153,9 +153,11 @@ three-stage synchronizer in their own domain.
   A commit whose transfer was in flight during either reset may still be
   delivered after it, or may be lost. Software commits again after either
   reset.
-* ``rst_n`` must stay low for at least 64 ``clk`` cycles and 4 ``pclk``
+* ``rst_n`` must stay low for at least 64 ``clk`` cycles and 7 ``pclk``
   cycles. ``presetn`` must stay low for at least 4 ``pclk`` cycles and 64
-  ``clk`` cycles. The reasons are derived in the plan.
+  ``clk`` cycles. When both are asserted together, ``rst_n`` rises no earlier
+  than 7 ``pclk`` cycles after ``presetn`` fell. The reasons are derived in the
+  plan.
 * The first command beat after a core reset may be presented in the first
   cycle after ``rst_n`` rises. It is accepted once ``cmd_ready`` rises.
 

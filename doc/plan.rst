@@ -321,15 +321,24 @@ In scan shift both clocks run at 10 ns from the same ports.
   a pending copy, and becomes active at the next command with the frame-start
   flag, once all earlier commands have left. Status crosses back the same
   way as a held snapshot.
-* Minimum reset lengths are 64 ``clk`` cycles and 4 ``pclk`` cycles for
+* Minimum reset lengths are 64 ``clk`` cycles and 7 ``pclk`` cycles for
   ``rst_n``, and 4 ``pclk`` cycles plus 64 ``clk`` cycles for ``presetn``. The
-  ``clk`` side needs three cycles to see the reset, up to six for the
-  registered tree, and the rest clears the lane pipeline and the credit
-  loop, whose longest path is the 17-stage read pipeline plus the output
-  buffer. The ``pclk`` side needs three cycles for its synchronizer and one to
-  return its handshake to idle, and each side must be held long enough for
-  the other side's handshake synchronizer to see the request or
-  acknowledge drop.
+  ``clk`` side needs three cycles to see the reset and a few more for the
+  registered tree, and the rest clears the 17-stage read pipeline and the
+  credit loop. A core reset alone drops the status request, but the register
+  file can still capture the snapshot for up to four ``pclk`` edges, and the
+  snapshot reloads in the first cycle after the reset, so ``rst_n`` must last
+  more than 4 ``pclk`` plus 2 ``clk`` cycles. At power-up both resets start
+  from an unknown state: the register file's request can hold garbage until
+  its own synchronized reset lands, up to 6 ``pclk`` edges after ``presetn``
+  falls, and the core then needs 4 ``clk`` edges to see the request low. So
+  ``rst_n`` stays low for at least 7 ``pclk`` cycles, counted from the fall of
+  ``presetn`` when both are asserted together. A register file reset needs
+  one ``pclk`` cycle plus 6 ``clk`` cycles for the handshake to return to
+  idle; 4 ``pclk`` cycles make sure its synchronizer samples it. These cases
+  were worked through in a unit bench that asserts each reset, and both,
+  at every ``clk`` offset from 0 to 159 after a commit, and from 1,000 random
+  start states.
 * Scan is full scan with 17 chains, 0 to 15 on ``clk`` and 16 on ``pclk``.
   ``scan_en`` drives the clock gates' test enable and ``test_mode`` bypasses the
   reset synchronizers. No chain ends on a synchronizer's first stage.

@@ -24,6 +24,7 @@ module bittern_mc_tb;
   // RESET LENGTHS
   localparam int unsigned RESET_CLK_CYCLES = 64;
   localparam int unsigned RESET_PCLK_CYCLES = 4;
+  localparam int unsigned RESET_CORE_PCLK_CYCLES = 7;    // rst_n also spans 7 pclk cycles
   localparam int unsigned RESET_SETTLE_CYCLES = 4;     // initial clk cycles before outputs are judged
 
   // AXI SLAVE
@@ -798,7 +799,7 @@ module bittern_mc_tb;
     // Counted in sequence, because a fork here breaks Verilator's split output.
     start_pclk = pclk_cycle;
     repeat (clk_cycles) @(negedge clk);
-    while (pclk_cycle - start_pclk < RESET_PCLK_CYCLES + 2) begin
+    while (pclk_cycle - start_pclk < RESET_CORE_PCLK_CYCLES + 1) begin
       @(negedge clk);
     end
     @(negedge clk);
@@ -948,7 +949,7 @@ module bittern_mc_tb;
     // initial reset
     start_clk = cycle;
     start_pclk = pclk_cycle;
-    while (cycle - start_clk < RESET_CLK_CYCLES || pclk_cycle - start_pclk < RESET_PCLK_CYCLES + 2) begin
+    while (cycle - start_clk < RESET_CLK_CYCLES || pclk_cycle - start_pclk < RESET_CORE_PCLK_CYCLES + 1) begin
       @(negedge clk);
       if (cycle - start_clk >= RESET_SETTLE_CYCLES) begin
         outputs_judged = 1'b1;

@@ -26,7 +26,9 @@ Prediction and compound
   fields that hold samples, and a beat never holds two rows.
 * For a compound block, the samples of reference 0 and reference 1 of each
   strip arrive one after the other, strip by strip. Reconstruction combines
-  them (average, distance weights or masks) as AV1's compound process does,
+  them, after taking off the offset of ``3 << (BitDepth + 3)`` that each
+  compound sample carries, (average, distance weights or masks) as AV1's
+  compound process does,
   and needs a store of one strip (16 x 64 samples at most) for it.
 * The latency from a sample's last tile-buffer read to ``pred_data`` is 17
   cycles with ``pred_ready`` high, in every mode. Each stall cycle delays the

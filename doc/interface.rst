@@ -329,8 +329,12 @@ without a sample read as zero. A beat never joins two rows.
 A sample is the predicted pixel (0 to 255, or 0 to 1023 for 10-bit video,
 zero-extended) for a single-reference command. For a compound command it is
 one reference's intermediate prediction after the vertical filter's
-rounding (``InterRound1`` = 7), as a signed 16-bit value, which
-reconstruction combines with the other reference's sample.
+rounding (``InterRound1`` = 7) plus an offset of ``3 << (BitDepth + 3)``
+(6144 for 8-bit and 24576 for 10-bit video), as an unsigned 16-bit value.
+Reconstruction subtracts the offset and combines the sample with the other
+reference's. Without the offset the 10-bit intermediate spans -20588 to
+36956, which does not fit 16 bits signed; with it every value lies in 0 to
+65535.
 
 A block with a 128-sample side is processed as 64x64 parts in raster order,
 whatever its motion mode and motion vectors. Within a part (or a block of

@@ -84,9 +84,10 @@ Where the interface note leaves a choice to the model, we made these:
   ``ACTIVE_GEN`` are not checked until the next commit, or after an APB
   reset until the second one, because the commit in flight may still land
   after the first.
-* Compound samples are signed 16-bit values. The sharp filter can exceed 16
-  bits on contrived 10-bit content, so the model stops with an error if a
-  compound sample does not fit, and the frames never reach that.
+* Compound samples carry an offset of ``3 << (BitDepth + 3)`` and are
+  unsigned 16-bit values. The model checks that every compound sample with
+  its offset lies in 0 to 65535, which holds for every input, because the
+  10-bit worst case spans -20588 to 36956.
 
 Test-case files
 ---------------

@@ -24,6 +24,11 @@ class Prediction:
         self.warp_rows = set()
 
 
+def compound_offset(bit_depth):
+    """Offset that keeps a compound intermediate sample unsigned in 16 bits."""
+    return 3 << (bit_depth + 3)
+
+
 def parts(width, height):
     part_width = min(PART_SIZE, width)
     part_height = min(PART_SIZE, height)
@@ -97,10 +102,11 @@ class Core:
                                        command.width, command.height, mv_row, mv_col,
                                        command.filter_x, command.filter_y, round1)
             if command.compound:
+                offset = compound_offset(config.bit_depth)
                 for row in pred:
                     for value in row:
-                        assert -32768 <= value <= 32767, "compound sample out of 16 bits"
-                images.append(pred)
+                        assert 0 <= value + offset <= 0xFFFF, "compound sample out of 16 bits"
+                images.append([[value + offset for value in row] for row in pred])
             else:
                 images.append([[clip1(v, config.bit_depth) for v in row] for row in pred])
         return images

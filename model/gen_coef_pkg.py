@@ -85,7 +85,8 @@ class Layout:
             digits = encode(row[t], self.digits[t], self.signed_top[t])
             assert sum(d * 4 ** i for i, d in enumerate(digits)) == row[t]
             for i, d in enumerate(digits):
-                result.append((NEG if d < 0 else 0) | (TWO if abs(d) == 2 else 0) | (ONE if abs(d) == 1 else 0))
+                field = (NEG if d < 0 else 0) | (TWO if abs(d) == 2 else 0) | (ONE if abs(d) == 1 else 0)
+                result.append(field)
                 if d < 0 and i == self.digits[t] - 1:
                     fix += 4 ** i
         return result, fix
@@ -165,10 +166,10 @@ def package_lines():
         "  typedef logic [CODE_WIDTH-1:0] filter_code_t;",
         "",
         "  // SUM WIDTHS",
-        "  // Worst cases over both tables for 10-bit samples, rounding included:",
-        f"  // H sum {h_low} to {h_high}, intermediate {i_low} to {i_high},",
-        f"  // V sum {v_low} to {v_high}. The compound result is then",
-        f"  // {round2(v_low, COMPOUND_ROUND1)} to {round2(v_high, COMPOUND_ROUND1)}, which needs 17 bits.",
+        f"  // Worst cases over both tables for 10-bit samples: H sum {h_low} to {h_high},",
+        f"  // intermediate {i_low} to {i_high}, V sum {v_low} to {v_high}. The widths also hold",
+        f"  // the rounding offsets. The compound result is {round2(v_low, COMPOUND_ROUND1)} to"
+        f" {round2(v_high, COMPOUND_ROUND1)}, which needs 17 bits.",
         f"  localparam int H_SUM_WIDTH = {h_width};",
         f"  localparam int INTER_WIDTH = {i_width};",
         f"  localparam int V_SUM_WIDTH = {v_width};",

@@ -12,7 +12,7 @@ import frames
 import tile_code
 from av1_tables import OBMC_MASKS, SUBPEL_FILTERS, WARPED_FILTERS
 from command import Command, Neighbor, MODE_OBMC, MODE_SIMPLE, MODE_WARP
-from core import Core
+from core import Core, compound_offset
 from inter_pred import (DIV_LUT, block_inter_prediction, block_warp, clip3, filter_index, round2,
                         scale_motion_vector, setup_shear, warp_projection)
 from reference import ReferencePlane
@@ -197,7 +197,7 @@ def test_integer_motion_copies_reference():
                 row = 11 + index // 4
                 expected = [image[row][11 + 4 * (index % 4) + j] for j in range(4)]
                 if compound:
-                    expected = [16 * e for e in expected]
+                    expected = [16 * e + compound_offset(config.bit_depth) for e in expected]
                 assert samples_of(beat) == expected, (filter_x, compound, index)
 
 

@@ -18,10 +18,9 @@ package bmc_coef_pkg;
   typedef logic [CODE_WIDTH-1:0] filter_code_t;
 
   // SUM WIDTHS
-  // Worst cases over both tables for 10-bit samples, rounding included:
-  // H sum -57288 to 188232, intermediate -7161 to 23529,
-  // V sum -2635248 to 4730352. The compound result is then
-  // -20588 to 36956, which needs 17 bits.
+  // Worst cases over both tables for 10-bit samples: H sum -57288 to 188232,
+  // intermediate -7161 to 23529, V sum -2635248 to 4730352. The widths also hold
+  // the rounding offsets. The compound result is -20588 to 36956, which needs 17 bits.
   localparam int H_SUM_WIDTH = 19;
   localparam int INTER_WIDTH = 16;
   localparam int V_SUM_WIDTH = 24;

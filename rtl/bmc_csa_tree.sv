@@ -38,11 +38,12 @@ module bmc_csa_tree #(
       logic [WIDTH-1:0] a;
       logic [WIDTH-1:0] b;
       logic [WIDTH-1:0] c;
-      logic [WIDTH-2:0] majority;
+      logic [WIDTH-2:0] majority;           // the top carry leaves the word
       assign a = level_in[3*g];
       assign b = level_in[3*g+1];
       assign c = level_in[3*g+2];
-      assign majority = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]);
+      assign majority = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0])
+                      | (b[WIDTH-2:0] & c[WIDTH-2:0]);
       assign level_out[2*g] = a ^ b ^ c;
       assign level_out[2*g+1] = {majority, 1'b0};
     end

@@ -29,7 +29,7 @@ module bmc_lane
   localparam int HIST_SLOTS = (16 + bmc_pkg::LANES - 1) / bmc_pkg::LANES;
   localparam int SLOT_WIDTH = (HIST_SLOTS > 1) ? $clog2(HIST_SLOTS) : 1;
   localparam int HIST_DEPTH = FILTER_TAPS - 1;
-  
+
   // A digit's partial product is a magnitude (H: digit x sample) or a signed
   // multiple (V: digit x intermediate) with its sign bit inverted. The constant
   // rows take the -2^k that the inversion leaves.
@@ -42,9 +42,10 @@ module bmc_lane
 
   // STAGE SPLIT
   // Counter levels ahead of the s05 and s09 registers; the next stage finishes
-  // each tree down to two rows. The carry-propagate adds are cut into parts
-  // at the given bits: H below H_ADD_CUT in s06, V below V_ADD_CUT_LOW in s10
-  // and below V_ADD_CUT_HIGH in s11. Bits below the rounding point only carry.
+  // each tree down to two rows. The carry-propagate adds are cut at the given
+  // bits (H below H_ADD_CUT in s06, V below V_ADD_CUT_LOW in s10 and below
+  // V_ADD_CUT_HIGH in s11), which evens out the stages. V_ADD_CUT_LOW must lie
+  // above the rounding point.
   localparam int H_LEVELS_S05 = 3;
   localparam int H_ADD_CUT = 7;
   localparam int V_LEVELS_S09 = 3;
@@ -116,9 +117,7 @@ module bmc_lane
     value = '0;
     for (int t = 0; t < FILTER_TAPS; t++) begin
       for (int i = 0; i < TAP_DIGITS[t]; i++) begin
-        if (DIGIT_ONE[TAP_BASE[t]+i] || DIGIT_TWO[TAP_BASE[t]+i]) begin
-          value -= V_SUM_WIDTH'(1 << (2 * i + V_PP_WIDTH - 1));
-        end
+        value -= V_SUM_WIDTH'(1 << (2 * i + V_PP_WIDTH - 1));
       end
     end
     return value;
@@ -137,10 +136,11 @@ module bmc_lane
           for (int b = 0; b < V_PP_WIDTH - 1; b++) begin
             map.live[row][2*i+b] = DIGIT_NEG[d] || DIGIT_ONE[d] || (DIGIT_TWO[d] && b > 0);
           end
-          map.live[row][2*i+V_PP_WIDTH-1] = DIGIT_ONE[d] || DIGIT_TWO[d];
+          map.live[row][2*i+V_PP_WIDTH-1] = 1'b1;
         end else begin
           for (int b = 0; b < H_MAG_WIDTH; b++) begin
-            map.live[row][2*i+b] = DIGIT_NEG[d] || (DIGIT_ONE[d] && b < SAMPLE_WIDTH) || (DIGIT_TWO[d] && b > 0);
+            map.live[row][2*i+b] = DIGIT_NEG[d] || (DIGIT_ONE[d] && b < SAMPLE_WIDTH)
+                                   || (DIGIT_TWO[d] && b > 0);
           end
           map.live[row][2*i+H_MAG_WIDTH] = DIGIT_NEG[d];
         end
@@ -311,8 +311,8 @@ module bmc_lane
     always_ff @(posedge clk) vsel_s07_dup[t] <= vsel_s06;
   end
 
-  assign idle = !(valid_s04 || valid_s05 || valid_s06 || fire_s07 || fire_s08 || fire_s09 || fire_s10 || fire_s11
-                  || out_valid_s12);
+  assign idle = !(valid_s04 || valid_s05 || valid_s06 || fire_s07 || fire_s08 || fire_s09 || fire_s10
+                  || fire_s11 || out_valid_s12);
 
   // H COEFFICIENTS (s03 -> s04)
   // Digit bits that no table row sets are tied off rather than registered.
@@ -506,12 +506,8 @@ module bmc_lane
       end else begin : g_first
         assign carry_in = '0;
       end
-      if (DIGIT_ONE[D] || DIGIT_TWO[D]) begin : g_product
-        assign v_rows[row_of(t, i)] = (V_SUM_WIDTH'({~product[V_PP_WIDTH-1], product[V_PP_WIDTH-2:0]}) << (2 * i))
-                                    | carry_in;
-      end else begin : g_empty
-        assign v_rows[row_of(t, i)] = carry_in;
-      end
+      assign v_rows[row_of(t, i)] = (V_SUM_WIDTH'({~product[V_PP_WIDTH-1], product[V_PP_WIDTH-2:0]})
+                                     << (2 * i)) | carry_in;
     end
   end
 
@@ -540,8 +536,11 @@ module bmc_lane
   end
 
   // V REMAINING LEVELS AND LOW ADD (s09 -> s10)
+  // The V sum takes 24 bits and the H sum 19 (ranges in bmc_coef_pkg); the
+  // rows are added modulo these widths.
   logic [1:0][V_SUM_WIDTH-1:0]             v_tree_s10;
   logic [V_ADD_CUT_LOW:0]                  v_low;
+  logic [V_ADD_CUT_LOW-1:COMPOUND_ROUND1]  v_low_s10;
   logic                                    v_carry_s10;
   logic [1:0][V_SUM_WIDTH-1:V_ADD_CUT_LOW] v_high_s10;
 
@@ -557,7 +556,10 @@ module bmc_lane
 
   assign v_low = {1'b0, v_tree_s10[0][V_ADD_CUT_LOW-1:0]} + {1'b0, v_tree_s10[1][V_ADD_CUT_LOW-1:0]};
 
-  always_ff @(posedge clk) v_carry_s10 <= v_low[V_ADD_CUT_LOW];
+  always_ff @(posedge clk) begin
+    v_low_s10 <= v_low[V_ADD_CUT_LOW-1:COMPOUND_ROUND1];
+    v_carry_s10 <= v_low[V_ADD_CUT_LOW];
+  end
 
   for (genvar r = 0; r < 2; r++) begin : g_v_s10
     for (genvar c = V_ADD_CUT_LOW; c < V_SUM_WIDTH; c++) begin : g_bit
@@ -579,16 +581,9 @@ module bmc_lane
                   + {1'b0, v_high_s10[1][V_ADD_CUT_HIGH-1:V_ADD_CUT_LOW]}
                   + (V_ADD_CUT_HIGH - V_ADD_CUT_LOW + 1)'(v_carry_s10);
 
-  always_ff @(posedge clk) v_carry_s11 <= v_middle[V_ADD_CUT_HIGH];
-
-  if (V_ADD_CUT_LOW > COMPOUND_ROUND1) begin : g_low_bits
-    logic [V_ADD_CUT_LOW-1:COMPOUND_ROUND1] low_s10;
-    always_ff @(posedge clk) begin
-      low_s10 <= v_low[V_ADD_CUT_LOW-1:COMPOUND_ROUND1];
-      v_middle_s11 <= {v_middle[V_ADD_CUT_HIGH-1:V_ADD_CUT_LOW], low_s10};
-    end
-  end else begin : g_no_low_bits
-    always_ff @(posedge clk) v_middle_s11 <= v_middle[V_ADD_CUT_HIGH-1:COMPOUND_ROUND1];
+  always_ff @(posedge clk) begin
+    v_middle_s11 <= {v_middle[V_ADD_CUT_HIGH-1:V_ADD_CUT_LOW], v_low_s10};
+    v_carry_s11 <= v_middle[V_ADD_CUT_HIGH];
   end
 
   for (genvar r = 0; r < 2; r++) begin : g_v_s11
@@ -609,7 +604,9 @@ module bmc_lane
   assign v_result = {v_high, v_middle_s11};
 
   // CLIP OR COMPOUND FORMAT (s11 -> s12)
-  // The compound intermediate is passed as its low 16 bits.
+  // The compound intermediate spans -20588 to 36956 at 10 bits, so it leaves
+  // with an offset of 3 << (bit depth + 3) as an unsigned 16-bit value. The
+  // offset has no bits below bit 11, so only the top five bits are added.
   logic signed [V_SUM_WIDTH-1:SINGLE_ROUND1] single;
   logic                                      above;
   logic [9:0]                                pixel;
@@ -620,8 +617,13 @@ module bmc_lane
                : above ? {{2{format_s11.bd10}}, 8'hff}
                : single[SINGLE_ROUND1+9:SINGLE_ROUND1];
 
+  logic [15:0] compound;
+
+  assign compound[10:0] = v_result[COMPOUND_ROUND1+10:COMPOUND_ROUND1];
+  assign compound[15:11] = v_result[COMPOUND_ROUND1+15:COMPOUND_ROUND1+11] + (format_s11.bd10 ? 5'b01100 : 5'b00011);
+
   always_ff @(posedge clk) begin
-    out_sample_s12 <= format_s11.compound ? v_result[COMPOUND_ROUND1+15:COMPOUND_ROUND1] : {6'd0, pixel};
+    out_sample_s12 <= format_s11.compound ? compound : {6'd0, pixel};
   end
 
 endmodule

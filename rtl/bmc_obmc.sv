@@ -44,12 +44,12 @@ module bmc_obmc
   } beat_t;
 
   // CONTROL (s10 -> s11)
+  // A left neighbor's mask runs along the row, an above neighbor's down the column.
   logic                 valid_s11;
   beat_t                beat_s11;
-  logic                 left_s11;
   logic [HOLD_ADDR-1:0] hold_addr_s11_dup [LANES];     // one copy per lane's read
   logic [2:0]           depth_s11;
-  logic [4:0]           mask_s11;
+  logic [4:0]           mask_s11 [LANES];              // mask index of each lane
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -65,12 +65,11 @@ module bmc_obmc
                   last: beat_last_s10,
                   blend: beat_blend_s10 != BLEND_NONE,
                   hold_wr: beat_hold_wr_s10};
-    left_s11 <= beat_blend_s10 == BLEND_LEFT;
     for (int j = 0; j < LANES; j++) begin
       hold_addr_s11_dup[j] <= beat_hold_addr_s10;
+      mask_s11[j] <= beat_mask_s10 + ((beat_blend_s10 == BLEND_LEFT) ? 5'(j) : 5'd0);
     end
     depth_s11 <= beat_depth_s10;
-    mask_s11 <= beat_mask_s10;
   end
 
   // HOLD READ AND MASKS (s11 -> s12)
@@ -79,7 +78,7 @@ module bmc_obmc
   beat_t                 beat_s12;
   logic [9:0]            hold_s12 [LANES];
   logic [6:0]            mask_s12 [LANES];
-  logic [5:0]            weight_s12 [LANES];     // 64 - mask, the neighbor's weight
+  logic [4:0]            weight_s12 [LANES];     // 64 - mask, the neighbor's weight
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -93,24 +92,27 @@ module bmc_obmc
     beat_s12 <= beat_s11;
   end
 
-  // A left neighbor's mask runs along the row, an above neighbor's down the column.
   for (genvar j = 0; j < LANES; j++) begin : g_read
-    logic [4:0] index;
     logic [6:0] mask;
-    assign index = mask_s11 + (left_s11 ? 5'(j) : 5'd0);
-    assign mask = bmc_coef_pkg::obmc_mask(depth_s11, index);
+    assign mask = bmc_coef_pkg::obmc_mask(depth_s11, mask_s11[j]);
     always_ff @(posedge clk) begin
       hold_s12[j] <= hold[hold_addr_s11_dup[j]][j];
       mask_s12[j] <= mask;
-      weight_s12[j] <= 6'(7'd64 - mask);
+      weight_s12[j] <= 5'(7'd64 - mask);
     end
   end
 
   // MASK PRODUCTS (s12 -> s13)
+  // m hold + (64 - m) pred + 32 as one set of rows, kept in carry-save form at s13.
+  localparam int SUM_WIDTH = 16;
+  localparam int MASK_ROWS = 7;
+  localparam int WEIGHT_ROWS = 5;                       // 64 - m is at most 31
+  localparam int BLEND_ROWS = MASK_ROWS + WEIGHT_ROWS + 1;
+  localparam int BLEND_LEVELS = 5;
+
   logic                  valid_s13;
   beat_t                 beat_s13;
-  logic [16:0]           own_product_s13 [LANES];
-  logic [15:0]           neighbor_product_s13 [LANES];
+  logic [1:0][SUM_WIDTH-1:0] blend_s13 [LANES];
   logic [15:0]           sample_s13 [LANES];
 
   always_ff @(posedge clk) begin
@@ -126,9 +128,26 @@ module bmc_obmc
   end
 
   for (genvar j = 0; j < LANES; j++) begin : g_product
+    logic [BLEND_ROWS-1:0][SUM_WIDTH-1:0] rows;
+    logic [1:0][SUM_WIDTH-1:0]            reduced;
+    for (genvar k = 0; k < MASK_ROWS; k++) begin : g_mask_row
+      assign rows[k] = mask_s12[j][k] ? (SUM_WIDTH'(hold_s12[j]) << k) : '0;
+    end
+    for (genvar k = 0; k < WEIGHT_ROWS; k++) begin : g_weight_row
+      assign rows[MASK_ROWS+k] = weight_s12[j][k] ? (SUM_WIDTH'(out_sample_s12[j][9:0]) << k) : '0;
+    end
+    assign rows[BLEND_ROWS-1] = SUM_WIDTH'(32);
+    bmc_csa_tree #(
+      .WIDTH    (SUM_WIDTH),
+      .IN_ROWS  (BLEND_ROWS),
+      .LEVELS   (BLEND_LEVELS),
+      .OUT_ROWS (2)
+    ) u_tree (
+      .rows_in  (rows),
+      .rows_out (reduced)
+    );
     always_ff @(posedge clk) begin
-      own_product_s13[j] <= mask_s12[j] * hold_s12[j];
-      neighbor_product_s13[j] <= weight_s12[j] * out_sample_s12[j][9:0];
+      blend_s13[j] <= reduced;
       sample_s13[j] <= out_sample_s12[j];
     end
   end
@@ -157,8 +176,8 @@ module bmc_obmc
   end
 
   for (genvar j = 0; j < LANES; j++) begin : g_blend
-    logic [10:0] blended;
-    assign blended = 11'((own_product_s13[j] + 17'(neighbor_product_s13[j]) + 17'd32) >> 6);
+    logic [9:0] blended;
+    assign blended = 10'((blend_s13[j][0] + blend_s13[j][1]) >> 6);
     always_ff @(posedge clk) begin
       if (beat_s13.blend) begin
         result_s14[j] <= 16'(blended);

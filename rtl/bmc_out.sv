@@ -65,8 +65,21 @@ module bmc_out
   logic  load_s17;
   beat_t beat_s17;
 
+  // pred_ready arrives late in the cycle, so the buffer's next state is
+  // formed for both of its values and it only selects.
+  logic                 buffered;
+  logic                 take_if_ready;
+  logic                 take_if_held;
+  logic [PTR_WIDTH:0]   count_if_ready;
+  logic [PTR_WIDTH:0]   count_if_held;
+
+  assign buffered = count != '0;
+  assign take_if_ready = buffered;
+  assign take_if_held = buffered && (!valid_s16 || !pred_valid);
+  assign count_if_ready = count + (PTR_WIDTH+1)'(beat_valid_s14) - (PTR_WIDTH+1)'(take_if_ready);
+  assign count_if_held = count + (PTR_WIDTH+1)'(beat_valid_s14) - (PTR_WIDTH+1)'(take_if_held);
   assign load_s17 = valid_s16 && (!pred_valid || pred_ready);
-  assign take_s15 = (count != '0) && (!valid_s16 || load_s17);
+  assign take_s15 = pred_ready ? take_if_ready : take_if_held;
   assign load_s16 = take_s15;
 
   always_ff @(posedge clk) begin
@@ -84,7 +97,7 @@ module bmc_out
       if (take_s15) begin
         read_ptr <= read_ptr + 1'b1;
       end
-      count <= count + (PTR_WIDTH+1)'(beat_valid_s14) - (PTR_WIDTH+1)'(take_s15);
+      count <= pred_ready ? count_if_ready : count_if_held;
       if (load_s16) begin
         valid_s16 <= 1'b1;
       end else if (load_s17) begin

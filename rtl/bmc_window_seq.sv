@@ -178,25 +178,31 @@ module bmc_window_seq
     mode_fields_t          mode;
   } window_t;
 
-  // One column group of a window: where its reads go, and its row walk.
+  // One column group of a window: where its reads go, fixed for the window.
   typedef struct packed {
     logic [GROUP_BITS-1:0] group;
-    logic [8:0]            seq;
-    logic [2:0]            st_w;
-    logic signed [15:0]    row_raw;      // unclamped row of the next read
-    logic [1:0]            row_bank;
-    logic [5:0]            tile_row;     // tile row within the footprint
-    logic [7:0]            row_slot;     // slot of the row's first super-tile
+    logic [8:0]            seq;          // footprint that it reads
     logic [1:0]            bank;         // column bank of the first word
     logic                  two_words;
-    logic [1:0]            first_st;     // super-tile of each word within the row
-    logic [1:0]            second_st;
     logic [3:0]            offset;
     logic [3:0]            left;
     logic [3:0]            span;
     logic [6:0]            hidx;
     logic [6:0]            vidx;
   } group_t;
+
+  // Row walk of a column group. Rows above the plane repeat row 0 and rows
+  // below it repeat the last row, so the walk counts the reads still to come
+  // before it enters the plane and the steps left before it reaches the last row.
+  typedef struct packed {
+    logic [6:0]            rows_before;
+    logic [6:0]            rows_inside;
+    logic [2:0]            st_w;
+    logic [1:0]            row_bank;
+    logic [5:0]            tile_row;     // tile row within the footprint
+    logic [7:0]            first_slot;   // slot of the first word in this row
+    logic [7:0]            second_slot;  // slot of the second word
+  } walk_t;
 
   // One read, as it waits to issue.
   typedef struct packed {
@@ -295,10 +301,33 @@ module bmc_window_seq
   endfunction
 
   // COMMAND FIELDS
+  // The loops and the builder's sums take their fields from registers loaded
+  // as the command is accepted, because the queue's read port arrives late in
+  // the cycle. Motion vectors and filters are taken from the port by the
+  // builder's select stage, and the warp model by the affine unit.
+  typedef struct packed {
+    logic [1:0]            mode;
+    logic                  compound;
+    logic                  sub;                // chroma plane
+    logic [2:0]            log2w;
+    logic [2:0]            log2h;
+    logic [12:0]           x;
+    logic [12:0]           y;
+    logic [2:0]            above_depth_log2;
+    logic [2:0]            left_depth_log2;
+    logic [3:0]            above_valid;
+    logic [3:0][4:0]       above_first4;       // first column of each region / 4
+    logic [3:0][5:0]       above_last4;        // last column / 4
+    logic [3:0]            left_valid;
+    logic [3:0][4:0]       left_first4;        // first row of each region / 4
+    logic [3:0][5:0]       left_end4;          // row after the region / 4
+  } command_t;
+
   bmc_hdr_t   hdr;
   bmc_obmc_t  nbr;
   bmc_warp_t  warp;
-  logic       sub;
+  command_t   cmd;
+  command_t   cmd_next;
   logic [2:0] part_log2w;
   logic [2:0] part_log2h;
   logic [2:0] unit_log2w;
@@ -317,28 +346,41 @@ module bmc_window_seq
   assign hdr = seq_cmd_hdr;
   assign nbr = bmc_obmc_t'(seq_cmd_ext);
   assign warp = bmc_warp_t'(seq_cmd_ext[$bits(bmc_warp_t)-1:0]);
-  assign sub = hdr.plane != 2'd0;
-  assign part_log2w = (hdr.log2w > 3'd6) ? 3'd6 : hdr.log2w;
-  assign part_log2h = (hdr.log2h > 3'd6) ? 3'd6 : hdr.log2h;
-  assign unit_log2w = (hdr.log2w > 3'd4) ? 3'd4 : hdr.log2w;
-  assign unit_log2h = (hdr.log2h > 3'd4) ? 3'd4 : hdr.log2h;
+
+  always_comb begin
+    cmd_next.mode = hdr.mode;
+    cmd_next.compound = hdr.compound;
+    cmd_next.sub = hdr.plane != 2'd0;
+    cmd_next.log2w = hdr.log2w;
+    cmd_next.log2h = hdr.log2h;
+    cmd_next.x = hdr.x;
+    cmd_next.y = hdr.y;
+    cmd_next.above_depth_log2 = hdr.above_depth_log2;
+    cmd_next.left_depth_log2 = hdr.left_depth_log2;
+    for (int i = 0; i < 4; i++) begin
+      cmd_next.above_valid[i] = nbr.above[i].valid;
+      cmd_next.above_first4[i] = nbr.above[i].offset4;
+      cmd_next.above_last4[i] = 6'(nbr.above[i].offset4) + 6'(nbr.above[i].length4_m1);
+      cmd_next.left_valid[i] = nbr.left[i].valid;
+      cmd_next.left_first4[i] = nbr.left[i].offset4;
+      cmd_next.left_end4[i] = 6'(nbr.left[i].offset4) + 6'(nbr.left[i].length4_m1) + 6'd1;
+    end
+  end
+
+  assign part_log2w = (cmd.log2w > 3'd6) ? 3'd6 : cmd.log2w;
+  assign part_log2h = (cmd.log2h > 3'd6) ? 3'd6 : cmd.log2h;
+  assign unit_log2w = (cmd.log2w > 3'd4) ? 3'd4 : cmd.log2w;
+  assign unit_log2h = (cmd.log2h > 3'd4) ? 3'd4 : cmd.log2h;
   assign unit_w = 7'd1 << unit_log2w;
   assign unit_h = 7'd1 << unit_log2h;
   assign part_w = 7'd1 << part_log2w;
   assign part_h = 7'd1 << part_log2h;
-  assign wide = hdr.log2w == 3'd7;
-  assign tall = hdr.log2h == 3'd7;
-  assign above_depth = 6'd1 << hdr.above_depth_log2;
-  assign left_depth = 6'd1 << hdr.left_depth_log2;
-
-  always_comb begin
-    any_above = 1'b0;
-    any_left = 1'b0;
-    for (int i = 0; i < 4; i++) begin
-      any_above = any_above | nbr.above[i].valid;
-      any_left = any_left | nbr.left[i].valid;
-    end
-  end
+  assign wide = cmd.log2w == 3'd7;
+  assign tall = cmd.log2h == 3'd7;
+  assign above_depth = 6'd1 << cmd.above_depth_log2;
+  assign left_depth = 6'd1 << cmd.left_depth_log2;
+  assign any_above = cmd.above_valid != '0;
+  assign any_left = cmd.left_valid != '0;
 
   // ENUMERATOR
   // Parts, then strips, sub-blocks or units and their passes, one window at a
@@ -421,8 +463,7 @@ module bmc_window_seq
     for (int g = 0; g < GROUPS; g++) begin
       col4 = 6'((unit_x + 7'(LANES * g)) >> 2);
       for (int i = 3; i >= 0; i--) begin
-        if (nbr.above[i].valid && col4 >= 6'(nbr.above[i].offset4)
-            && col4 <= 6'(nbr.above[i].offset4) + 6'(nbr.above[i].length4_m1)
+        if (cmd.above_valid[i] && col4 >= 6'(cmd.above_first4[i]) && col4 <= cmd.above_last4[i]
             && 7'(LANES * g) < unit_w) begin
           next_above_groups[g] = 1'b1;
           next_above_nbr[g] = 2'(i);
@@ -449,8 +490,7 @@ module bmc_window_seq
     for (int q = 0; q < 4; q++) begin
       quad = 6'(unit_y >> 2) + 6'(q);
       for (int i = 0; i < 4; i++) begin
-        if (nbr.left[i].valid && quad >= 6'(nbr.left[i].offset4)
-            && quad <= 6'(nbr.left[i].offset4) + 6'(nbr.left[i].length4_m1)
+        if (cmd.left_valid[i] && quad >= 6'(cmd.left_first4[i]) && quad < cmd.left_end4[i]
             && 7'(4 * q) < unit_h) begin
           next_left_quads[q] = 1'b1;
         end
@@ -474,14 +514,13 @@ module bmc_window_seq
   logic [7:0] left_start_q;
   logic [7:0] left_stop_q;
 
-  assign unit_bottom = 8'(unit_y) + 8'(unit_h);
 
   always_comb begin
     logic [3:0] candidate;
     for (int i = 0; i < 4; i++) begin
-      first_quad[i] = 6'(nbr.left[i].offset4);
-      end_quad[i] = 6'(nbr.left[i].offset4) + 6'(nbr.left[i].length4_m1) + 6'd1;
-      candidate[i] = nbr.left[i].valid && (end_quad[i] > cursor[7:2]) && (first_quad[i] < unit_bottom[7:2]);
+      first_quad[i] = 6'(cmd.left_first4[i]);
+      end_quad[i] = cmd.left_end4[i];
+      candidate[i] = cmd.left_valid[i] && (end_quad[i] > cursor[7:2]) && (first_quad[i] < unit_bottom[7:2]);
     end
     for (int i = 0; i < 4; i++) begin
       left_pick[i] = candidate[i];
@@ -542,7 +581,7 @@ module bmc_window_seq
     for (int g = 0; g < GROUPS; g++) begin
       next_spec.group_list[g] = GROUP_BITS'(g);
     end
-    case (hdr.mode)
+    case (cmd.mode)
       MODE_WARP: begin
         next_spec.kind = K_WARP;
         next_spec.col = {part_x, 6'd0} + {1'b0, sub_col, 3'd0};
@@ -566,7 +605,7 @@ module bmc_window_seq
           PASS_ABOVE: begin
             next_spec.kind = K_ABOVE;
             next_spec.rows_m1 = 7'(above_rows) + 7'd6;
-            next_spec.depth = hdr.above_depth_log2;
+            next_spec.depth = cmd.above_depth_log2;
             next_spec.mask_base = unit_y[4:0];
             count = '0;
             for (int g = 0; g < GROUPS; g++) begin
@@ -586,7 +625,7 @@ module bmc_window_seq
             next_spec.width = left_cols;
             next_spec.groups_m1 = GROUP_BITS'(groups_of(left_cols) - 1'b1);
             next_spec.unit_row0 = 4'(left_start_q - 8'(unit_y));
-            next_spec.depth = hdr.left_depth_log2;
+            next_spec.depth = cmd.left_depth_log2;
             next_spec.mask_base = unit_x[4:0];
             next_spec.last_part = last_unit && !more_left(left_stop_q);
           end
@@ -600,7 +639,7 @@ module bmc_window_seq
         next_spec.rows_m1 = part_h + 7'd6;
         next_spec.width = 5'(unit_w);
         next_spec.groups_m1 = GROUP_BITS'(groups_of(5'(unit_w)) - 1'b1);
-        next_spec.last_part = last_strip && (ref1 == hdr.compound);
+        next_spec.last_part = last_strip && (ref1 == cmd.compound);
       end
     endcase
     next_spec.last_cmd = next_spec.last_part && last_part_of_cmd;
@@ -618,7 +657,7 @@ module bmc_window_seq
         end
         E_LOAD: begin
           if (scan_take && scan_last) begin
-            e_state <= (hdr.mode == MODE_OBMC) ? E_UNIT : E_CALC;
+            e_state <= (cmd.mode == MODE_OBMC) ? E_UNIT : E_CALC;
           end
         end
         E_UNIT: begin
@@ -642,7 +681,7 @@ module bmc_window_seq
               e_state <= E_IDLE;
             end else if (spec.last_part) begin
               e_state <= E_LOAD;
-            end else if (hdr.mode != MODE_OBMC) begin
+            end else if (cmd.mode != MODE_OBMC) begin
               e_state <= E_CALC;
             end else if (pass == PASS_OWN && above_exists) begin
               e_state <= E_CALC;
@@ -700,7 +739,7 @@ module bmc_window_seq
                 part_y <= 1'b1;
               end
             end
-            case (hdr.mode)
+            case (cmd.mode)
               MODE_WARP: begin
                 if (sub_col == 3'((part_w >> 3) - 7'd1)) begin
                   sub_col <= '0;
@@ -724,7 +763,7 @@ module bmc_window_seq
                 end
               end
               default: begin
-                if (hdr.compound && !ref1) begin
+                if (cmd.compound && !ref1) begin
                   ref1 <= 1'b1;
                 end else begin
                   ref1 <= 1'b0;
@@ -744,12 +783,19 @@ module bmc_window_seq
   always_ff @(posedge clk) begin
     case (e_state)
       E_IDLE: begin
-        last_x <= sub ? 13'((14'(cfg.width_m1) + 14'd2) >> 1) - 13'd1 : cfg.width_m1;
-        last_y <= sub ? 13'((14'(cfg.height_m1) + 14'd2) >> 1) - 13'd1 : cfg.height_m1;
+        // Groups of the previous command may still be in the builder until it drains.
+        if (seq_cmd_valid && builder_drained) begin
+          cmd <= cmd_next;
+        end
+      end
+      E_LOAD: begin
+        last_x <= cmd.sub ? 13'((14'(cfg.width_m1) + 14'd2) >> 1) - 13'd1 : cfg.width_m1;
+        last_y <= cmd.sub ? 13'((14'(cfg.height_m1) + 14'd2) >> 1) - 13'd1 : cfg.height_m1;
       end
       E_UNIT: begin
         unit_x <= next_unit_x;
         unit_y <= next_unit_y;
+        unit_bottom <= 8'(next_unit_y) + 8'(unit_h);
         cursor <= 8'(next_unit_y);
       end
       E_OVERLAP: begin
@@ -860,20 +906,21 @@ module bmc_window_seq
   end
 
   always_ff @(posedge clk) begin
-    proj_src_x <= 15'({1'b0, hdr.x} + 14'(spec.col) + 14'd4) << sub;
-    proj_src_y <= 15'({1'b0, hdr.y} + 14'(spec.row) + 14'd4) << sub;
+    proj_src_x <= 15'({1'b0, cmd.x} + 14'(spec.col) + 14'd4) << cmd.sub;
+    proj_src_y <= 15'({1'b0, cmd.y} + 14'(spec.row) + 14'd4) << cmd.sub;
   end
 
-  assign proj_sub = sub;
+  assign proj_sub = cmd.sub;
   assign proj_warp = warp;
   assign seq_cmd_ready = consume && spec.last_cmd;
   assign proj_take = consume && (spec.kind == K_WARP);
 
   // BUILDER
-  // Each column group of a window runs through three stages into its entry,
+  // Each column group of a window runs through four stages into its entry,
   // one group per cycle. The two banks hold the window being read and the next.
   window_t          window [2];
   group_t           entry [2][GROUPS];
+  walk_t            walk [2][GROUPS];
   logic [1:0]       ready;
   logic             build_bank;
   logic [GROUP_BITS-1:0] build_group;
@@ -901,7 +948,7 @@ module bmc_window_seq
 
   always_comb begin
     window_next = '{kind: spec.kind,
-                    compound: hdr.compound,
+                    compound: cmd.compound,
                     rows_m1: spec.rows_m1,
                     groups_m1: spec.groups_m1,
                     last_y: last_y,
@@ -944,19 +991,29 @@ module bmc_window_seq
     assign window[w] = held;
   end
 
-  // b0: source, position and phase of the group.
-  logic                  b0_valid;
-  logic                  b0_last;
-  logic                  b0_bank;
-  logic [GROUP_BITS-1:0] b0_index;
-  logic [GROUP_BITS-1:0] b0_group;
-  logic [3:0]            b0_source;
-  logic signed [15:0]    b0_col;         // first column of the read, before clamping
-  logic signed [15:0]    b0_row;         // first window row, before clamping
-  logic [6:0]            b0_hidx;
-  logic [6:0]            b0_vidx;
+  // bs: source of the group, its motion vector and filters, and its position.
+  logic                  bs_valid_q;
+  logic                  bs_last_q;
+  logic                  bs_bank_q;
+  logic [GROUP_BITS-1:0] bs_index_q;
+  logic [GROUP_BITS-1:0] bs_group_q;
+  logic [3:0]            bs_source_q;
+  logic signed [15:0]    bs_col_q;       // first column of the read at zero motion
+  logic signed [15:0]    bs_row_q;       // first window row at zero motion
+  logic signed [15:0]    bs_mv_row_q;
+  logic signed [15:0]    bs_mv_col_q;
+  logic [2:0]            bs_filter_x_q;
+  logic [2:0]            bs_filter_y_q;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bs_valid_q <= 1'b0;
+    end else begin
+      bs_valid_q <= build_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     logic [GROUP_BITS-1:0] group;
     logic [3:0]            source;
     logic signed [15:0]    mv_row;
@@ -965,16 +1022,14 @@ module bmc_window_seq
     logic [1:0]            filter_y;
     logic                  narrow_x;
     logic                  narrow_y;
-    logic signed [16:0]    step_x;
-    logic signed [16:0]    step_y;
     group = spec.group_list[build_group];
     source = (spec.kind == K_ABOVE) ? 4'(SERVE_ABOVE) + 4'(above_nbr[group]) : spec.source;
     mv_row = hdr.mv0_row;
     mv_col = hdr.mv0_col;
     filter_x = hdr.filter_x;
     filter_y = hdr.filter_y;
-    narrow_x = hdr.log2w <= 3'd2;
-    narrow_y = hdr.log2h <= 3'd2;
+    narrow_x = cmd.log2w <= 3'd2;
+    narrow_y = cmd.log2h <= 3'd2;
     if (source == 4'(SERVE_REF1)) begin
       mv_row = hdr.mv1_row;
       mv_col = hdr.mv1_col;
@@ -985,34 +1040,39 @@ module bmc_window_seq
         mv_col = nbr.above[i].mv_col;
         filter_x = nbr.above[i].filter_x;
         filter_y = nbr.above[i].filter_y;
-        narrow_x = nbr.above[i].length4_m1 == '0;
-        narrow_y = hdr.above_depth_log2 <= 3'd2;
+        narrow_x = cmd.above_last4[i] == 6'(cmd.above_first4[i]);
+        narrow_y = cmd.above_depth_log2 <= 3'd2;
       end
       if (source == 4'(SERVE_LEFT + i)) begin
         mv_row = nbr.left[i].mv_row;
         mv_col = nbr.left[i].mv_col;
         filter_x = nbr.left[i].filter_x;
         filter_y = nbr.left[i].filter_y;
-        narrow_x = hdr.left_depth_log2 <= 3'd2;
-        narrow_y = nbr.left[i].length4_m1 == '0;
+        narrow_x = cmd.left_depth_log2 <= 3'd2;
+        narrow_y = cmd.left_end4[i] == 6'(cmd.left_first4[i]) + 6'd1;
       end
     end
-    // (2 mv) >> subX in 1/16 sample: integer part and phase.
-    step_x = sub ? 17'(mv_col) : {mv_col, 1'b0};
-    step_y = sub ? 17'(mv_row) : {mv_row, 1'b0};
-    b0_group = group;
-    b0_source = source;
+    bs_last_q <= consume;
+    bs_bank_q <= build_bank;
+    bs_index_q <= build_group;
+    bs_group_q <= group;
+    bs_source_q <= source;
+    bs_filter_x_q <= filter_index(filter_x, narrow_x);
+    bs_filter_y_q <= filter_index(filter_y, narrow_y);
     if (spec.kind == K_WARP) begin
-      b0_col = proj_ix4 + 16'(LANES) * 16'(group) - 16'sd7;
-      b0_row = proj_iy4 - 16'sd7;
+      bs_col_q <= proj_ix4 + 16'(LANES) * 16'(group) - 16'sd7;
+      bs_row_q <= proj_iy4 - 16'sd7;
+      bs_mv_row_q <= '0;
+      bs_mv_col_q <= '0;
     end else begin
-      b0_col = 16'(hdr.x) + 16'(spec.col) + 16'(LANES) * 16'(group) + 16'(step_x >>> 4) - 16'sd3;
-      b0_row = 16'(hdr.y) + 16'(spec.row) + 16'(step_y >>> 4) - 16'sd3;
+      bs_col_q <= 16'(cmd.x) + 16'(spec.col) + 16'(LANES) * 16'(group) - 16'sd3;
+      bs_row_q <= 16'(cmd.y) + 16'(spec.row) - 16'sd3;
+      bs_mv_row_q <= mv_row;
+      bs_mv_col_q <= mv_col;
     end
-    b0_hidx = {filter_index(filter_x, narrow_x), step_x[3:0]};
-    b0_vidx = {filter_index(filter_y, narrow_y), step_y[3:0]};
   end
 
+  // b0: integer position and phase of the motion vector.
   logic                  b0_valid_q;
   logic                  b0_last_q;
   logic                  b0_bank_q;
@@ -1024,29 +1084,29 @@ module bmc_window_seq
   logic [6:0]            b0_hidx_q;
   logic [6:0]            b0_vidx_q;
 
-  assign b0_valid = build_issue;
-  assign b0_last = consume;
-  assign b0_bank = build_bank;
-  assign b0_index = build_group;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       b0_valid_q <= 1'b0;
     end else begin
-      b0_valid_q <= b0_valid;
+      b0_valid_q <= bs_valid_q;
     end
   end
 
+  // (2 mv) >> subX in 1/16 sample gives the integer offset and the phase.
   always_ff @(posedge clk) begin
-    b0_last_q <= b0_last;
-    b0_bank_q <= b0_bank;
-    b0_index_q <= b0_index;
-    b0_group_q <= b0_group;
-    b0_source_q <= b0_source;
-    b0_col_q <= b0_col;
-    b0_row_q <= b0_row;
-    b0_hidx_q <= b0_hidx;
-    b0_vidx_q <= b0_vidx;
+    logic signed [16:0] step_x;
+    logic signed [16:0] step_y;
+    step_x = cmd.sub ? 17'(bs_mv_col_q) : {bs_mv_col_q, 1'b0};
+    step_y = cmd.sub ? 17'(bs_mv_row_q) : {bs_mv_row_q, 1'b0};
+    b0_last_q <= bs_last_q;
+    b0_bank_q <= bs_bank_q;
+    b0_index_q <= bs_index_q;
+    b0_group_q <= bs_group_q;
+    b0_source_q <= bs_source_q;
+    b0_col_q <= bs_col_q + 16'(step_x >>> 4);
+    b0_row_q <= bs_row_q + 16'(step_y >>> 4);
+    b0_hidx_q <= {bs_filter_x_q, step_x[3:0]};
+    b0_vidx_q <= {bs_filter_y_q, step_y[3:0]};
   end
 
   // b1: clamp to the plane.
@@ -1059,7 +1119,7 @@ module bmc_window_seq
   logic [12:0]           b1_cmin_q;
   logic [12:0]           b1_cmax_q;
   logic [3:0]            b1_left_q;
-  logic signed [15:0]    b1_row_raw_q;
+  logic [6:0]            b1_rows_before_q;
   logic [12:0]           b1_row_q;
   logic [6:0]            b1_hidx_q;
   logic [6:0]            b1_vidx_q;
@@ -1087,7 +1147,13 @@ module bmc_window_seq
     end else begin
       b1_left_q <= 4'(-b0_col_q);
     end
-    b1_row_raw_q <= b0_row_q;
+    if (b0_row_q >= 0) begin
+      b1_rows_before_q <= '0;
+    end else if (b0_row_q < -16'sd127) begin
+      b1_rows_before_q <= 7'd127;
+    end else begin
+      b1_rows_before_q <= 7'(-b0_row_q);
+    end
     b1_row_q <= clamp13(b0_row_q, last_y);
     b1_hidx_q <= b0_hidx_q;
     b1_vidx_q <= b0_vidx_q;
@@ -1099,22 +1165,27 @@ module bmc_window_seq
   logic                  b2_bank_q;
   logic [GROUP_BITS-1:0] b2_index_q;
   logic [GROUP_BITS-1:0] b2_group_q;
-  logic [3:0]            b2_source_q;
   logic [7:0]            b2_first_q;
   logic [7:0]            b2_last_col_q;
   logic [3:0]            b2_span_q;
   logic [3:0]            b2_left_q;
-  logic signed [15:0]    b2_row_raw_q;
+  logic [6:0]            b2_rows_before_q;
+  logic [6:0]            b2_rows_inside_q;
   logic [1:0]            b2_row_bank_q;
   logic [5:0]            b2_tile_row_q;
   logic [6:0]            b2_hidx_q;
   logic [6:0]            b2_vidx_q;
+  logic [3:0]            b1_entry_index;
   logic [7:0]            b1_st_x0;
   logic [10:0]           b1_tile_y0;
   logic [12:0]           b1_fp_col;
+  logic [3:0]            b2_entry_index_q;
+  logic [7:0]            b2_slot_base_q;
+  logic [2:0]            b2_st_w_q;
 
-  assign b1_st_x0 = ring[entry_of(b1_source_q)].st_x0;
-  assign b1_tile_y0 = ring[entry_of(b1_source_q)].tile_y0;
+  assign b1_entry_index = entry_of(b1_source_q);
+  assign b1_st_x0 = ring[b1_entry_index].st_x0;
+  assign b1_tile_y0 = ring[b1_entry_index].tile_y0;
   assign b1_fp_col = {b1_st_x0, 5'd0} + {1'b0, b1_st_x0, 4'd0};
 
   always_ff @(posedge clk) begin
@@ -1130,58 +1201,60 @@ module bmc_window_seq
     b2_bank_q <= b1_bank_q;
     b2_index_q <= b1_index_q;
     b2_group_q <= b1_group_q;
-    b2_source_q <= b1_source_q;
     b2_first_q <= 8'(b1_cmin_q - b1_fp_col);
     b2_last_col_q <= 8'(b1_cmax_q - b1_fp_col);
     b2_span_q <= 4'(b1_cmax_q - b1_cmin_q);
     b2_left_q <= b1_left_q;
-    b2_row_raw_q <= b1_row_raw_q;
+    b2_rows_before_q <= b1_rows_before_q;
+    b2_rows_inside_q <= ((last_y - b1_row_q) > 13'd127) ? 7'd127 : 7'(last_y - b1_row_q);
     b2_row_bank_q <= b1_row_q[1:0];
     b2_tile_row_q <= 6'(b1_row_q[12:2] - b1_tile_y0);
     b2_hidx_q <= b1_hidx_q;
     b2_vidx_q <= b1_vidx_q;
+    b2_entry_index_q <= b1_entry_index;
+    b2_slot_base_q <= ring[b1_entry_index].slot_base;
+    b2_st_w_q <= ring[b1_entry_index].st_w;
   end
 
-  // b3: words, banks and slots, written into the entry.
+  // Words, banks and slots, written into the entry.
   group_t     b2_entry;
-  logic [3:0] b2_entry_index;
-  logic [7:0] b2_slot_base;
-  logic [2:0] b2_st_w;
+  walk_t      b2_walk;
 
   always_comb begin
     logic [4:0] first_word;
     logic [4:0] last_word;
-    b2_entry_index = entry_of(b2_source_q);
-    b2_slot_base = ring[b2_entry_index].slot_base;
-    b2_st_w = ring[b2_entry_index].st_w;
+    logic [7:0] row_slot;
     first_word = word_of(b2_first_q);
     last_word = word_of(b2_last_col_q);
+    row_slot = b2_slot_base_q + 8'(b2_tile_row_q * b2_st_w_q);
     b2_entry.group = b2_group_q;
-    b2_entry.seq = part_seq + 9'(4'(b2_entry_index - part_seq[3:0]));
-    b2_entry.st_w = b2_st_w;
-    b2_entry.row_raw = b2_row_raw_q;
-    b2_entry.row_bank = b2_row_bank_q;
-    b2_entry.tile_row = b2_tile_row_q;
-    b2_entry.row_slot = b2_slot_base + 8'(b2_tile_row_q * b2_st_w);
+    b2_entry.seq = part_seq + 9'(4'(b2_entry_index_q - part_seq[3:0]));
     b2_entry.bank = first_word[1:0];
     b2_entry.two_words = first_word != last_word;
-    b2_entry.first_st = first_word[3:2];
-    b2_entry.second_st = last_word[3:2];
     b2_entry.offset = 4'(b2_first_q - 8'(12 * first_word));
     b2_entry.left = b2_left_q;
     b2_entry.span = b2_span_q;
     b2_entry.hidx = b2_hidx_q;
     b2_entry.vidx = b2_vidx_q;
+    b2_walk.rows_before = b2_rows_before_q;
+    b2_walk.rows_inside = b2_rows_inside_q;
+    b2_walk.st_w = b2_st_w_q;
+    b2_walk.row_bank = b2_row_bank_q;
+    b2_walk.tile_row = b2_tile_row_q;
+    b2_walk.first_slot = row_slot + 8'(first_word[3:2]);
+    b2_walk.second_slot = row_slot + 8'(last_word[3:2]);
   end
 
-  assign builder_drained = !(b0_valid_q || b1_valid_q || b2_valid_q);
+  assign builder_drained = !(bs_valid_q || b0_valid_q || b1_valid_q || b2_valid_q);
 
   // LOADER
-  // The next read comes from the entry of its column group; the entry then
-  // steps its row, clamped to the plane.
+  // The next read comes from the entry of its column group, whose walk then
+  // steps to the next row.
   logic                  load_bank;
   logic [6:0]            load_row;
   logic [GROUP_BITS-1:0] load_index;
+  logic                  load_bank_dup [2];        // selects of the entry and walk reads
+  logic [GROUP_BITS-1:0] load_index_dup [2];
   logic                  ir_valid;
   read_t                 ir;
   logic                  ir_fill_ok;
@@ -1191,11 +1264,13 @@ module bmc_window_seq
   logic                  next_valid;
   logic                  next_fill_ok;
   group_t                cur;
+  walk_t                 cur_walk;
   logic [8:0]            fills_total;
   logic [4:0]            fill_done_q;
   logic [5:0]            fill_rows_q;
 
-  assign cur = entry[load_bank][load_index];
+  assign cur = entry[load_bank_dup[0]][load_index_dup[0]];
+  assign cur_walk = walk[load_bank_dup[1]][load_index_dup[1]];
   assign next_valid = ready[load_bank];
 
   function automatic logic fill_ready(input logic [8:0] seq, input logic [5:0] tile_row,
@@ -1211,8 +1286,6 @@ module bmc_window_seq
     logic [LANES-1:0]      lanes;
     logic [LANES-1:0]      left_over;
     logic                  above_over;
-    logic [7:0]            first_slot;
-    logic [7:0]            second_slot;
     logic [1:0]            second_bank;
     out_row = 5'(load_row - 7'd7);
     unit_row_now = window[load_bank].mode.obmc.unit_row0 + out_row[3:0];
@@ -1223,19 +1296,17 @@ module bmc_window_seq
     end
     above_over = (5'(unit_row_now) < window[load_bank].mode.obmc.above_rows)
                  && window[load_bank].mode.obmc.above_groups[cur.group];
-    first_slot = cur.row_slot + 8'(cur.first_st);
-    second_slot = cur.row_slot + 8'(cur.second_st);
     second_bank = cur.bank + 2'd1;
 
     next_read = '0;
     next_read.window_bank = load_bank;
-    next_read.row_bank = cur.row_bank;
+    next_read.row_bank = cur_walk.row_bank;
     for (int c = 0; c < 4; c++) begin
       next_read.cb_en[c] = (2'(c) == cur.bank) || (cur.two_words && 2'(c) == second_bank);
-      next_read.cb_slot[c] = (2'(c) == cur.bank) ? first_slot : second_slot;
+      next_read.cb_slot[c] = (2'(c) == cur.bank) ? cur_walk.first_slot : cur_walk.second_slot;
     end
     next_read.seq = cur.seq;
-    next_read.tile_row = cur.tile_row;
+    next_read.tile_row = cur_walk.tile_row;
     next_read.first = (load_row == '0) && (load_index == '0);
     next_read.row_end = load_index == window[load_bank].groups_m1;
     next_read.last_read = next_read.row_end && (load_row == window[load_bank].rows_m1);
@@ -1283,21 +1354,22 @@ module bmc_window_seq
     next_read.last = next_read.last_read && window[load_bank].last_cmd;
   end
 
-  assign next_fill_ok = fill_ready(cur.seq, cur.tile_row, fills_total, fill_rows_q);
+  assign next_fill_ok = fill_ready(cur.seq, cur_walk.tile_row, fills_total, fill_rows_q);
 
-  // Row walk of an entry: the clamped row steps while the raw row is inside the plane.
-  group_t stepped;
+  // Row walk of an entry: the row steps only between the rows above and below the plane.
+  walk_t stepped;
 
   always_comb begin
-    logic step;
-    stepped = cur;
-    step = (cur.row_raw >= 0) && (cur.row_raw < $signed({3'b0, window[load_bank].last_y}));
-    stepped.row_raw = cur.row_raw + 16'sd1;
-    if (step) begin
-      stepped.row_bank = cur.row_bank + 2'd1;
-      if (cur.row_bank == 2'd3) begin
-        stepped.tile_row = cur.tile_row + 6'd1;
-        stepped.row_slot = cur.row_slot + 8'(cur.st_w);
+    stepped = cur_walk;
+    if (cur_walk.rows_before != '0) begin
+      stepped.rows_before = cur_walk.rows_before - 7'd1;
+    end else if (cur_walk.rows_inside != '0) begin
+      stepped.rows_inside = cur_walk.rows_inside - 7'd1;
+      stepped.row_bank = cur_walk.row_bank + 2'd1;
+      if (cur_walk.row_bank == 2'd3) begin
+        stepped.tile_row = cur_walk.tile_row + 6'd1;
+        stepped.first_slot = cur_walk.first_slot + 8'(cur_walk.st_w);
+        stepped.second_slot = cur_walk.second_slot + 8'(cur_walk.st_w);
       end
     end
   end
@@ -1309,6 +1381,10 @@ module bmc_window_seq
       load_bank <= 1'b0;
       load_row <= '0;
       load_index <= '0;
+      for (int d = 0; d < 2; d++) begin
+        load_bank_dup[d] <= 1'b0;
+        load_index_dup[d] <= '0;
+      end
       ir_valid <= 1'b0;
       ready <= '0;
     end else begin
@@ -1319,11 +1395,21 @@ module bmc_window_seq
             load_bank <= !load_bank;
             load_row <= '0;
             load_index <= '0;
+            for (int d = 0; d < 2; d++) begin
+              load_bank_dup[d] <= !load_bank;
+              load_index_dup[d] <= '0;
+            end
           end else if (next_read.row_end) begin
             load_row <= load_row + 1'b1;
             load_index <= '0;
+            for (int d = 0; d < 2; d++) begin
+              load_index_dup[d] <= '0;
+            end
           end else begin
             load_index <= load_index + 1'b1;
+            for (int d = 0; d < 2; d++) begin
+              load_index_dup[d] <= load_index + 1'b1;
+            end
           end
         end
       end
@@ -1336,26 +1422,39 @@ module bmc_window_seq
     end
   end
 
-  // An entry loads from the builder, or steps its row as the loader takes a read from it.
+  // An entry loads from the builder. Its walk also steps as the loader takes a read from it.
   for (genvar w = 0; w < 2; w++) begin : g_bank
     for (genvar g = 0; g < GROUPS; g++) begin : g_entry
       logic   entry_clk;
+      logic   walk_clk;
       logic   build;
       logic   step;
       group_t held;
+      walk_t  held_walk;
       assign build = b2_valid_q && (b2_bank_q == 1'(w)) && (b2_index_q == GROUP_BITS'(g));
       assign step = ir_load && next_valid && (load_bank == 1'(w)) && (load_index == GROUP_BITS'(g));
-      bmc_clock_gate u_gate (
+      bmc_clock_gate u_entry_gate (
         .clk       (clk),
-        .enable    (build || step),
+        .enable    (build),
         .reset     (rst),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)
       );
+      bmc_clock_gate u_walk_gate (
+        .clk       (clk),
+        .enable    (build || step),
+        .reset     (rst),
+        .scan_en   (scan_en),
+        .gated_clk (walk_clk)
+      );
       always_ff @(posedge entry_clk) begin
-        held <= build ? b2_entry : stepped;
+        held <= b2_entry;
+      end
+      always_ff @(posedge walk_clk) begin
+        held_walk <= build ? b2_walk : stepped;
       end
       assign entry[w][g] = held;
+      assign walk[w][g] = held_walk;
     end
   end
 

@@ -226,8 +226,17 @@ module bmc_obmc
   assign idle = !(valid_s11 || valid_s12 || valid_s13 || valid_s14);
 
   // Every sample that leaves came out of its lane at s12.
+  // The check starts after the first reset of 8 cycles or more, since the
+  // pipeline holds power-up garbage until the reset tree reaches it.
+  bit          reset_seen = 1'b0;
+  int unsigned reset_run = 0;
+
   always_ff @(posedge clk) begin
-    if (!rst && valid_s12) begin
+    reset_run <= rst ? reset_run + 1 : 0;
+    if (reset_run >= 8) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !rst && valid_s12) begin
       assert ((beat_s12.strb & ~out_valid_s12) == '0)
         else $error("bmc_obmc: strobed lane without a lane result at s12");
     end

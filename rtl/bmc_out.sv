@@ -148,6 +148,18 @@ module bmc_out
     end
   end
 
+  // The check starts after the first reset of 8 cycles or more, because the
+  // reset synchronizer itself starts from an unknown state.
+  bit          reset_seen = 1'b0;
+  int unsigned reset_run = 0;
+
+  always_ff @(posedge clk) begin
+    reset_run <= rst ? reset_run + 1 : 0;
+    if (reset_run >= 8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       edge_count <= 0;
@@ -165,7 +177,7 @@ module bmc_out
       end
       if (load_s17) begin
         launch_head <= launch_head + 1;
-        assert (launch_head != launch_tail && edge_count == expected)
+        assert (!reset_seen || (launch_head != launch_tail && edge_count == expected))
           else $error("bmc_out: beat %0d loaded into pred_data at edge %0d, expected edge %0d", launch_head, edge_count, expected);
       end
     end

@@ -16,16 +16,16 @@ module bmc_affine
   input  logic                        proj_take,
   output logic signed [15:0]          proj_ix4,          // saturated to the reach of the plane
   output logic signed [15:0]          proj_iy4,
-  output logic signed [20:0]          proj_hbase,        // H phase sum of window row 0, lane 0
-  output logic signed [20:0]          proj_vbase,        // V phase sum of output row 0, lane 0
+  output logic signed [17:0]          proj_hbase,        // H phase sum of window row 0, lane 0
+  output logic signed [17:0]          proj_vbase,        // V phase sum of output row 0, lane 0
 
   input  logic                        step_issue,        // a warp read issues this cycle
   input  logic                        step_first,        // first read of the sub-block
   input  logic                        step_row_end,      // last read of a window row
   input  logic                        step_vrow,         // the row completes an output row
   input  logic [GROUP_BITS-1:0]       step_group,
-  input  logic signed [20:0]          step_hbase,
-  input  logic signed [20:0]          step_vbase,
+  input  logic signed [17:0]          step_hbase,
+  input  logic signed [17:0]          step_vbase,
   input  logic signed [15:0]          step_alpha,
   input  logic signed [15:0]          step_beta,
   input  logic signed [15:0]          step_gamma,
@@ -38,11 +38,12 @@ module bmc_affine
 
   localparam int SRC_BITS = 15;
   localparam int ACC_WIDTH = 48;
-  localparam int SUM_WIDTH = 21;
   localparam int IX_LIMIT = 16383;
 
-  // Round2(sum, 10) + 64 is (sum + 512 + (64 << 10)) >> 10.
-  localparam logic signed [SUM_WIDTH-1:0] PHASE_OFFSET = 21'sd66048;
+  // Round2(sum, 10) + 64 is (sum + 512 + (64 << 10)) >> 10, at most 192. The
+  // phase sums are kept modulo 2^18, which is all that the index needs.
+  localparam int SUM_WIDTH = 18;
+  localparam logic signed [SUM_WIDTH-1:0] PHASE_OFFSET = 18'sd66048;
 
   // PROJECTION
   // dstX = wm2 srcX + wm3 srcY + wm0 is formed one bit of srcX and srcY per
@@ -66,8 +67,8 @@ module bmc_affine
   proj_state_t                  state_x_dup [SLICES];   // operand selects of each 16-bit slice
   proj_state_t                  state_y_dup [SLICES];
   logic [3:0]                   bit_count;
-  logic [SRC_BITS-1:0]          src_x;
-  logic [SRC_BITS-1:0]          src_y;
+  logic [SRC_BITS-2:0]          src_x;                  // bits still to come below the current one
+  logic [SRC_BITS-2:0]          src_y;
   logic                         sub;
   logic signed [ACC_WIDTH-1:0]  acc_x;
   logic signed [ACC_WIDTH-1:0]  acc_y;
@@ -134,8 +135,8 @@ module bmc_affine
 
   always_ff @(posedge clk) begin
     if (proj_state == P_IDLE) begin
-      src_x <= proj_src_x;
-      src_y <= proj_src_y;
+      src_x <= proj_src_x[SRC_BITS-2:0];
+      src_y <= proj_src_y[SRC_BITS-2:0];
       sub <= proj_sub;
     end else begin
       src_x <= src_x << 1;

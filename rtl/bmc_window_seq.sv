@@ -44,15 +44,15 @@ module bmc_window_seq
   output logic                        proj_take,
   input  logic signed [15:0]          proj_ix4,
   input  logic signed [15:0]          proj_iy4,
-  input  logic signed [20:0]          proj_hbase,
-  input  logic signed [20:0]          proj_vbase,
+  input  logic signed [17:0]          proj_hbase,
+  input  logic signed [17:0]          proj_vbase,
   output logic                        step_issue,
   output logic                        step_first,
   output logic                        step_row_end,
   output logic                        step_vrow,
   output logic [WARP_GROUP_BITS-1:0]  step_group,
-  output logic signed [20:0]          step_hbase,
-  output logic signed [20:0]          step_vbase,
+  output logic signed [17:0]          step_hbase,
+  output logic signed [17:0]          step_vbase,
   output logic signed [15:0]          step_alpha,
   output logic signed [15:0]          step_beta,
   output logic signed [15:0]          step_gamma,
@@ -114,8 +114,8 @@ module bmc_window_seq
   // An allocated footprint, kept from its arrival until its part is built.
   typedef struct packed {
     logic [7:0]        slot_base;
-    logic [7:0]        st_x0;
-    logic [10:0]       tile_y0;
+    logic [3:0]        st_x0;                 // low bits: slots and columns wrap at 256
+    logic [5:0]        tile_y0;
     logic [2:0]        st_w;
     logic [SERVES-1:0] serves;
     logic              last_of_part;
@@ -140,8 +140,8 @@ module bmc_window_seq
 
   // Window fields that the reads use. Warp and OBMC fields share their bits.
   typedef struct packed {
-    logic signed [20:0]    hbase;
-    logic signed [20:0]    vbase;
+    logic signed [17:0]    hbase;
+    logic signed [17:0]    vbase;
     logic signed [15:0]    alpha;
     logic signed [15:0]    beta;
     logic signed [15:0]    gamma;
@@ -171,7 +171,6 @@ module bmc_window_seq
     logic                  compound;
     logic [6:0]            rows_m1;
     logic [GROUP_BITS-1:0] groups_m1;
-    logic [12:0]           last_y;
     logic [4:0]            width;
     logic                  last_cmd;
     logic [3:0]            releases;     // footprints freed after the last read
@@ -268,12 +267,12 @@ module bmc_window_seq
     return (GROUP_BITS+1)'((width + 5'(LANES - 1)) / 5'(LANES));
   endfunction
 
-  // Division by 12 of a column within a footprint (at most 199).
-  function automatic logic [4:0] word_of(input logic [7:0] column);
+  // Word of a column within a footprint (at most 199), from its column / 4.
+  function automatic logic [4:0] word_of(input logic [5:0] quad);
     logic [4:0] word;
     word = '0;
     for (int i = 1; i < 17; i++) begin
-      if (column >= 8'(12 * i)) begin
+      if (quad >= 6'(3 * i)) begin
         word = 5'(i);
       end
     end
@@ -511,7 +510,7 @@ module bmc_window_seq
   logic [7:0] left_start;
   logic [7:0] left_stop;
   logic [1:0] left_index_q;
-  logic [7:0] left_start_q;
+  logic [6:0] left_start_q;
   logic [7:0] left_stop_q;
 
 
@@ -621,10 +620,10 @@ module bmc_window_seq
             next_spec.kind = K_LEFT;
             next_spec.source = 4'(SERVE_LEFT) + 4'(left_index_q);
             next_spec.row = 7'(left_start_q);
-            next_spec.rows_m1 = 7'(left_stop_q - left_start_q) + 7'd6;
+            next_spec.rows_m1 = 7'(left_stop_q - 8'(left_start_q)) + 7'd6;
             next_spec.width = left_cols;
             next_spec.groups_m1 = GROUP_BITS'(groups_of(left_cols) - 1'b1);
-            next_spec.unit_row0 = 4'(left_start_q - 8'(unit_y));
+            next_spec.unit_row0 = 4'(left_start_q - unit_y);
             next_spec.depth = cmd.left_depth_log2;
             next_spec.mask_base = unit_x[4:0];
             next_spec.last_part = last_unit && !more_left(left_stop_q);
@@ -807,7 +806,7 @@ module bmc_window_seq
       end
       E_SEGMENT: begin
         left_index_q <= left_index;
-        left_start_q <= left_start;
+        left_start_q <= 7'(left_start);
         left_stop_q <= left_stop;
       end
       E_CALC: begin
@@ -844,8 +843,8 @@ module bmc_window_seq
     );
     always_ff @(posedge ring_clk) begin
       held <= '{slot_base: fp_desc.slot_base,
-                st_x0: fp_desc.st_x0,
-                tile_y0: fp_desc.tile_y0,
+                st_x0: fp_desc.st_x0[3:0],
+                tile_y0: fp_desc.tile_y0[5:0],
                 st_w: fp_desc.st_w,
                 serves: fp_desc.serves,
                 last_of_part: fp_desc.last_of_part};
@@ -951,7 +950,6 @@ module bmc_window_seq
                     compound: cmd.compound,
                     rows_m1: spec.rows_m1,
                     groups_m1: spec.groups_m1,
-                    last_y: last_y,
                     width: spec.width,
                     last_cmd: spec.last_cmd,
                     releases: spec.last_part ? part_fps : 4'd0,
@@ -1116,8 +1114,8 @@ module bmc_window_seq
   logic [GROUP_BITS-1:0] b1_index_q;
   logic [GROUP_BITS-1:0] b1_group_q;
   logic [3:0]            b1_source_q;
-  logic [12:0]           b1_cmin_q;
-  logic [12:0]           b1_cmax_q;
+  logic [7:0]            b1_cmin_q;      // clamped columns, modulo 256 like the slots
+  logic [7:0]            b1_cmax_q;
   logic [3:0]            b1_left_q;
   logic [6:0]            b1_rows_before_q;
   logic [12:0]           b1_row_q;
@@ -1138,8 +1136,8 @@ module bmc_window_seq
     b1_index_q <= b0_index_q;
     b1_group_q <= b0_group_q;
     b1_source_q <= b0_source_q;
-    b1_cmin_q <= clamp13(b0_col_q, last_x);
-    b1_cmax_q <= clamp13(b0_col_q + 16'sd10, last_x);
+    b1_cmin_q <= 8'(clamp13(b0_col_q, last_x));
+    b1_cmax_q <= 8'(clamp13(b0_col_q + 16'sd10, last_x));
     if (b0_col_q >= 0) begin
       b1_left_q <= '0;
     end else if (b0_col_q < -16'sd11) begin
@@ -1166,7 +1164,7 @@ module bmc_window_seq
   logic [GROUP_BITS-1:0] b2_index_q;
   logic [GROUP_BITS-1:0] b2_group_q;
   logic [7:0]            b2_first_q;
-  logic [7:0]            b2_last_col_q;
+  logic [5:0]            b2_last_quad_q;
   logic [3:0]            b2_span_q;
   logic [3:0]            b2_left_q;
   logic [6:0]            b2_rows_before_q;
@@ -1176,9 +1174,9 @@ module bmc_window_seq
   logic [6:0]            b2_hidx_q;
   logic [6:0]            b2_vidx_q;
   logic [3:0]            b1_entry_index;
-  logic [7:0]            b1_st_x0;
-  logic [10:0]           b1_tile_y0;
-  logic [12:0]           b1_fp_col;
+  logic [3:0]            b1_st_x0;
+  logic [5:0]            b1_tile_y0;
+  logic [7:0]            b1_fp_col;
   logic [3:0]            b2_entry_index_q;
   logic [7:0]            b2_slot_base_q;
   logic [2:0]            b2_st_w_q;
@@ -1186,7 +1184,7 @@ module bmc_window_seq
   assign b1_entry_index = entry_of(b1_source_q);
   assign b1_st_x0 = ring[b1_entry_index].st_x0;
   assign b1_tile_y0 = ring[b1_entry_index].tile_y0;
-  assign b1_fp_col = {b1_st_x0, 5'd0} + {1'b0, b1_st_x0, 4'd0};
+  assign b1_fp_col = 8'({b1_st_x0, 5'd0}) + {b1_st_x0, 4'd0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1201,14 +1199,14 @@ module bmc_window_seq
     b2_bank_q <= b1_bank_q;
     b2_index_q <= b1_index_q;
     b2_group_q <= b1_group_q;
-    b2_first_q <= 8'(b1_cmin_q - b1_fp_col);
-    b2_last_col_q <= 8'(b1_cmax_q - b1_fp_col);
+    b2_first_q <= b1_cmin_q - b1_fp_col;
+    b2_last_quad_q <= 6'((b1_cmax_q - b1_fp_col) >> 2);
     b2_span_q <= 4'(b1_cmax_q - b1_cmin_q);
     b2_left_q <= b1_left_q;
     b2_rows_before_q <= b1_rows_before_q;
     b2_rows_inside_q <= ((last_y - b1_row_q) > 13'd127) ? 7'd127 : 7'(last_y - b1_row_q);
     b2_row_bank_q <= b1_row_q[1:0];
-    b2_tile_row_q <= 6'(b1_row_q[12:2] - b1_tile_y0);
+    b2_tile_row_q <= 6'(b1_row_q[12:2]) - b1_tile_y0;
     b2_hidx_q <= b1_hidx_q;
     b2_vidx_q <= b1_vidx_q;
     b2_entry_index_q <= b1_entry_index;
@@ -1224,8 +1222,8 @@ module bmc_window_seq
     logic [4:0] first_word;
     logic [4:0] last_word;
     logic [7:0] row_slot;
-    first_word = word_of(b2_first_q);
-    last_word = word_of(b2_last_col_q);
+    first_word = word_of(b2_first_q[7:2]);
+    last_word = word_of(b2_last_quad_q);
     row_slot = b2_slot_base_q + 8'(b2_tile_row_q * b2_st_w_q);
     b2_entry.group = b2_group_q;
     b2_entry.seq = part_seq + 9'(4'(b2_entry_index_q - part_seq[3:0]));
@@ -1628,7 +1626,8 @@ module bmc_window_seq
   assign aln_span_s01 = align_s01.span;
 
   // Lane control, one copy per lane.
-  logic bd10;
+  logic                  bd10;
+  logic [GROUP_BITS-1:0] group_s03 [LANES];
 
   always_ff @(posedge clk) begin
     bd10 <= cfg.bit_depth_10;
@@ -1647,11 +1646,16 @@ module bmc_window_seq
       ctl_vwarp_s03[j] <= lane_s02.warp;
       ctl_hidx_s03[j] <= lane_s02.warp ? aff_hidx_s02[j] : {1'b0, lane_s02.hidx};
       ctl_vidx_s03[j] <= lane_s02.warp ? aff_vidx_s02[j] : {1'b0, lane_s02.vidx};
-      ctl_slot_s03[j] <= 3'(lane_s02.group);
+      group_s03[j] <= lane_s02.group;
       ctl_ven_s03[j] <= lane_s02.ven;
       ctl_compound_s03[j] <= lane_s02.compound;
       ctl_bd10_s03[j] <= bd10;
     end
+  end
+
+  // The history slot is the column group.
+  for (genvar j = 0; j < LANES; j++) begin : g_slot
+    assign ctl_slot_s03[j] = 3'(group_s03[j]);
   end
 
   assign beat_write_s10 = beat_s10.write;
@@ -1667,7 +1671,8 @@ module bmc_window_seq
   logic unused_fields;
 
   assign unused_fields = ^{cfg.ref_base, cfg.luma_pitch, cfg.chroma_pitch, cfg.cb_offset, cfg.cr_offset,
-                           fp_desc.tile_h, hdr.frame_start, hdr.ref0, hdr.ref1};
+                           fp_desc.tile_h, fp_desc.st_x0[7:4], fp_desc.tile_y0[10:6],
+                           hdr.frame_start, hdr.ref0, hdr.ref1};
 
   // IDLE
   logic pipe_busy;

@@ -31,11 +31,12 @@ Structure
      - ``clk``
      - accepts bursts, returns their beats in order from the memory image
        with the response of each beat's flags (unlisted beats are zero and
-       OKAY), and holds a beat while ``axi_rready`` is low
+       OKAY), holds a beat while ``axi_rready`` is low, and counts the beats
+       of the accepted bursts
    * - prediction sink
      - ``clk``
-     - drives ``pred_ready`` and compares each accepted beat with the next
-       expected one
+     - drives ``pred_ready`` (low while a stall op lasts) and compares each
+       accepted beat with the next expected one
    * - reset monitors
      - both
      - check the outputs that must be low in reset
@@ -70,7 +71,11 @@ Backpressure and AXI timing
 ---------------------------
 
 Every run except workload changes its profiles at random intervals, seeded
-by ``+seed``.
+by ``+seed``. A stall op holds ``pred_ready`` low for its cycles in any run,
+whatever the profile, and can then hold it high for a given number of
+beats. The ``resets`` run uses it to keep a beat waiting at the port through
+a core reset, and the ``ring`` run to see the beats that piled up during a
+stall leave back to back.
 
 .. list-table::
    :header-rows: 1
@@ -116,6 +121,11 @@ Prediction port:
   message gives the beat count against the expected count.
 * ``pred_valid`` must stay high, with ``pred_data``, ``pred_strb`` and
   ``pred_last`` unchanged, until the beat is taken.
+* When a stall op gives a number of beats, ``pred_valid`` must be high in
+  that many consecutive cycles after the stall, while ``pred_ready`` is
+  held high. The beats were launched long before, so by the latency rule of
+  the interface note each one loads at the edge that takes the one ahead of
+  it.
 * ``pred_valid`` must not rise when no beat is outstanding, nor for a
   command whose last beat has not been accepted yet. After the last
   expected beat the bench waits 500 cycles for anything further.
@@ -149,6 +159,12 @@ APB:
   ``pclk`` cycles of a ``presetn`` release, wait states are allowed while
   the register file leaves reset, up to 16 cycles.
 * A poll must match within 10,000 ``pclk`` cycles.
+
+Run limits:
+
+* When the case ends with a limits op, the last expected beat must arrive
+  by its cycle, and the accepted AXI bursts must total no more than its
+  beats. Both are checked after the quiet spell at the end of the run.
 
 Progress:
 
@@ -219,10 +235,11 @@ verification note.
 
 A run prints a summary of the case, a line for each reset op, the totals
 (cycles, commands, beats, samples, beats dropped by resets, resets, AXI
-bursts and the most bursts outstanding), ``FIGURE cycles N`` and finally
-``BENCH PASS``. The workload run also prints ``FIGURE samples_per_kcycle
-N``, the samples of accepted beats times 1000 over the cycles between the
-FIGURE START and FIGURE STOP ops.
+bursts and their beats, and the most bursts outstanding), the figures
+against the run limits when the case has them, ``FIGURE cycles N`` and
+finally ``BENCH PASS``. The workload run also prints ``FIGURE
+samples_per_kcycle N``, the samples of accepted beats times 1000 over the
+cycles between the FIGURE START and FIGURE STOP ops.
 
 Building and running
 --------------------
@@ -310,6 +327,15 @@ The stand-in also passed with ``+verilator+rand+reset+2`` and
 ``+verilator+rand+reset+1``. Those runs showed that reading a missing key
 of an associative array in Verilator inserts it with a random value, so the
 memory model looks a key up only after ``exists()``.
+
+The run limits came later, and we saw them fail on the RTL. With the OBMC
+joins of ``bmc_footprint`` disabled, the workload run stops with ``15021 AXI
+read beats requested, the limit is 14285``. With a cycle limit of 30000 in a
+copy of the workload case, it stops with ``the last beat arrived at cycle
+35071, the limit is 30000``. The check of the beats after a stall came with
+them. When ``bmc_out`` does not move a beat up behind the waiting one, and
+the RTL latency assertion is taken out, the ring run stops with ``gap in the
+beats after a stall, 7 of them still to come``.
 
 Known gaps
 ----------

@@ -83,7 +83,10 @@ Where the interface note leaves a choice to the model, we made these:
 * After a reset that hits a commit in flight, ``CFG_PENDING`` and
   ``ACTIVE_GEN`` are not checked until the next commit, or after an APB
   reset until the second one, because the commit in flight may still land
-  after the first.
+  after the first. The model counts every ``CTRL`` transfer as a commit
+  here. The ``resets`` run overrides that for ``ERR_CLEAR`` alone, which
+  carries no set, so ``CFG_PENDING`` must stay low when it lands after a
+  core reset.
 * Compound samples carry an offset of ``3 << (BitDepth + 3)`` and are
   unsigned 16-bit values. The model checks that every compound sample with
   its offset lies in 0 to 65535, which holds for every input, because the
@@ -146,6 +149,16 @@ in order by one stimulus thread.
    * - 0x09, 0x0A
      - figure start, figure stop
      - bracket the throughput window of the workload run
+   * - 0x0B
+     - stall
+     - ``pred_ready`` is held low for arg[31:0] ``clk`` cycles from the op,
+       while the next ops go on. Then it is held high until arg[47:32]
+       beats have arrived, which must come in consecutive cycles
+   * - 0x0C
+     - limits
+     - the last expected beat must arrive by ``clk`` cycle arg[31:0] of the
+       run, and the accepted AXI bursts must total at most data[31:0] beats
+       (0 means no limit). Checked at the end, and always the op before END
    * - 0xFF
      - end
      -
@@ -254,10 +267,12 @@ estimates for sizing the runs, not measurements.
    * - ``ring``
      - long streams that wrap the slot ring several times, a 64x64 OBMC
        part with eight neighbors on other references, compound order, idle
-       gaps (the testbench holds ``pred_ready`` low for long stretches)
-     - 122
-     - 45,296
-     - 17,900
+       gaps (the testbench holds ``pred_ready`` low for long stretches),
+       OBMC blocks whose first beat waits through a stall with no beat
+       behind it yet
+     - 124
+     - 45,488
+     - 18,000
    * - ``errors``
      - every command error, every malformed tile header, well-formed
        unusual tiles (``k`` = 1, 10 and 11, longer codes than needed, raw
@@ -279,10 +294,13 @@ estimates for sizing the runs, not measurements.
      - core reset at each ``clk`` offset 0 to 24 after a commit, APB reset
        at each ``pclk`` offset 0 to 6 after a commit, each reset alone and
        both together in mid-traffic, at the minimum lengths, with a command
-       beat or an APB access in the first cycle after release
-     - 180 (30 dropped)
-     - 16,928
-     - 7,100
+       beat or an APB access in the first cycle after release, core resets
+       while a beat waits at the port and ``pred_ready`` stays low until
+       after the release, and ``ERR_CLEAR`` alone in flight at core resets
+       of 110 to 137 cycles
+     - 194 (32 dropped)
+     - 18,752
+     - 7,800
    * - ``random``
      - random modes, sizes, planes, motion vectors, configurations, idle
        gaps and dropped commands
@@ -292,6 +310,62 @@ estimates for sizing the runs, not measurements.
 
 The whole of ``tests/cases`` takes 6.1 MB, of which the shared frames take
 2.6 MB.
+
+Run limits
+----------
+
+The model knows neither which tiles the RTL fetches nor how long it takes,
+so the limits op of each run carries the figures that the RTL gave, plus 5%
+(``MEASURED_READ_BEATS`` and ``MEASURED_LAST_BEAT`` in
+``model/gen_cases.py``). A change of the fetch scheme or of the pipeline
+must update them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - AXI read beats
+     - limit
+   * - ``basic``
+     - 6,681
+     - 7,015
+   * - ``workload``
+     - 13,605
+     - 14,285
+   * - ``warp``
+     - 4,020
+     - 4,221
+   * - ``obmc``
+     - 8,427
+     - 8,848
+   * - ``edges``
+     - 5,472
+     - 5,745
+   * - ``ring``
+     - 7,140
+     - 7,497
+   * - ``errors``
+     - 1,059
+     - 1,111
+   * - ``config``
+     - 1,998
+     - 2,097
+   * - ``random``
+     - 7,029
+     - 7,380
+
+The read beats of a run do not depend on the testbench's random timing. We
+saw the same totals with three seeds, so the margin only needs to cover
+small changes of the RTL. OBMC neighbors on the own reference that never
+join the own footprint raise the totals by 10% (``workload``), 29%
+(``obmc``), 16% (``config``) and 9% (``random``), which the limits catch.
+The ``resets`` run has no limits, because a reset cuts fetches short at
+points that depend on the random timing.
+
+The cycle limit is set for the ``workload`` run only, whose timing does not
+depend on a seed. Its last beat arrived at cycle 35,071, so the limit is
+36,824. It guards the throughput figure against a large loss, not against
+the 2% that the lost OBMC joins cost.
 
 Self-checks
 -----------
@@ -315,9 +389,10 @@ copy of the model or of the generated files.
   beat only and zeros in the fields without a sample.
 * Commands survive packing and parsing, and each command error is found.
 * Register masks and ``apb_pslverr`` follow the register table.
-* The generated files have the formats above, the errors, config and edges
-  runs give the same beats again when their files are replayed through the
-  model, and the committed cases are what the generator writes now.
+* The generated files have the formats above, every op is one of the table
+  and the limits op comes last, the errors, config and edges runs give the
+  same beats again when their files are replayed through the model, and the
+  committed cases are what the generator writes now.
 
 Regenerating
 ------------
@@ -331,10 +406,74 @@ From the repository root::
 ``make cases`` takes about 7 seconds and ``make model-check`` about 12.
 ``python3 model/gen_cases.py --only warp obmc`` regenerates some runs only.
 
+Mutation survivors
+------------------
+
+Six changes of the RTL survived the sign-off mutation check, which means no
+run failed with them in, and a seventh came up in the next check after a
+change of ``bmc_out``. We built each one by hand in a copy of ``rtl/``,
+with the testbench's own build, and ran the runs against it. Four change
+what the ports show, and the ``resets`` and ``ring`` runs and the run
+limits now catch them. The other three make no difference at the ports.
+The next check proved the ``left_index_q`` change equivalent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - effect at the ports
+     - caught by
+   * - ``pred_valid`` of ``bmc_out`` not cleared in reset
+     - a beat that waits at the port when a core reset comes is offered
+       again after it, when ``pred_ready`` stays low through the reset
+     - the ``resets`` run (``beat of command 184 before the command was
+       sent``)
+   * - ``held_commit`` of ``bmc_apb`` read inverted (its hold path too, so
+       it toggles every ``pclk`` cycle)
+     - a transfer that the core takes after a core reset makes a pending set
+       from ``ERR_CLEAR`` alone in every other ``pclk`` period
+     - the ``resets`` run (``STATUS`` reads ``00040002``, expected
+       ``00040000``)
+   * - ``take_if_held`` of ``bmc_out`` ignores an empty s16 register
+     - a beat that arrives while the beat at the port waits, with none
+       between them, is not moved up. A gap of one cycle follows the
+       waiting beat when ``pred_ready`` rises
+     - the ``ring`` run (``gap in the beats after a stall``), with the RTL
+       latency assertion taken out as the sign-off simulation leaves it out.
+       With the assertion in, the ``ring``, ``random`` and ``resets`` runs
+       stop on it
+   * - ``join_ok`` of ``bmc_footprint`` held low
+     - OBMC neighbors on the own reference get footprints of their own. The
+       samples are right, with 9% to 29% more AXI reads and up to 14% more
+       cycles
+     - read-beat limits of ``workload``, ``obmc``, ``config`` and ``random``
+   * - reset value of ``valid_s14`` in ``bmc_obmc`` set to 1
+     - none. The hold entries are clocked in reset anyway, every unit writes
+       its own prediction before it reads one, and ``core_idle`` is not used
+       until a command has been taken
+     -
+   * - ``left_index_q`` of ``bmc_window_seq`` loaded in every cycle
+     - none. It is used only in ``E_CALC`` of a left pass, which always
+       follows ``E_SEGMENT`` directly, so it holds the same value there
+     -
+   * - bit 2 of ``bank_rows[0]`` in ``bmc_tile_dec`` inverted in every cycle
+     - none in data. A tile row counts as filled while its closing write to
+       row bank 0 still waits behind reads, at most three cycles before the
+       8-cycle rule forces that write in. The sequencer can issue a read of
+       the row two cycles after the count at the earliest, which is the
+       forced cycle, where no read issues. Reads could only come sooner, and
+       every run gives the same cycle count as without the change
+     -
+
+The ``ERR_CLEAR`` case sweeps the reset length over two ``pclk`` periods,
+because whether the late transfer lands in a bad ``pclk`` period depends on
+the phase of the two clocks. In our runs the fourth or fifth length was the
+first to fail, with every seed we tried.
+
 Known gaps
 ----------
 
-* The cases have not yet run against the RTL.
 * The model does not say which tiles a footprint fetches, so it cannot
   predict an error flag from a damaged tile that no filter reads.
-* The throughput figure and the 17-cycle latency are not predicted here.
+* The throughput figure, the fetch volume and the 17-cycle latency are not
+  predicted here. The run limits are measured figures.

@@ -17,9 +17,13 @@ from inter_pred import (DIV_LUT, block_inter_prediction, block_warp, clip3, filt
                         scale_motion_vector, setup_shear, warp_projection)
 from reference import ReferencePlane
 from reference import Config, Memory
+import gen_cases
+import session as session_ops
 from session import (CTRL, OP_APB_READ, OP_APB_WRITE, OP_CMD, OP_CORE_RESET, STATUS, WRITABLE,
                      Session, config_from_registers)
 
+KNOWN_OPS = {value for module in (session_ops, gen_cases) for name, value in vars(module).items()
+             if name.startswith("OP_")}
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 CASES = os.path.join(ROOT, "tests", "cases")
 
@@ -396,6 +400,9 @@ def test_case_files():
                 assert lines[-2].startswith("ffff")
             if file_name == "stim.hex":
                 assert lines[-2].startswith("ff")
+                codes = [int(line[:2], 16) for line in lines[1:-1]]
+                assert set(codes) <= KNOWN_OPS, path
+                assert gen_cases.OP_LIMITS not in codes[:-2], path
 
 
 def read_hex(path):

@@ -41,6 +41,8 @@ module bittern_mc_tb;
   localparam logic [7:0] OP_POLL = 8'h08;
   localparam logic [7:0] OP_FIGURE_START = 8'h09;
   localparam logic [7:0] OP_FIGURE_STOP = 8'h0A;
+  localparam logic [7:0] OP_STALL = 8'h0B;
+  localparam logic [7:0] OP_LIMITS = 8'h0C;
   localparam logic [7:0] OP_END = 8'hFF;
 
   // CLOCKS
@@ -323,6 +325,9 @@ module bittern_mc_tb;
   int unsigned beats_dropped;
   bit          hold_pending;
   logic [68:0] hold_beat;
+  int unsigned stall_end;                              // a STALL op holds pred_ready low until this cycle
+  int unsigned burst_left;                             // beats that must then follow back to back
+  bit          burst_ready;                            // pred_ready is held high for them
 
   function automatic int unsigned popcount4(input logic [3:0] bits);
     return int'(bits[0]) + int'(bits[1]) + int'(bits[2]) + int'(bits[3]);
@@ -387,6 +392,18 @@ module bittern_mc_tb;
           fail($sformatf("beat changed while waiting on pred_ready: %h, was %h",
                          {pred_last, pred_strb, pred_data}, hold_beat));
         end
+      end
+
+      // Beats that waited through a stall were launched long before, so each
+      // one loads at the edge that takes the beat ahead of it.
+      if (burst_ready && burst_left != 0) begin
+        if (pred_valid !== 1'b1) begin
+          fail($sformatf("gap in the beats after a stall, %0d of them still to come", burst_left));
+          burst_left = 0;
+        end else begin
+          burst_left = burst_left - 1;
+        end
+        burst_ready = burst_left != 0;
       end
 
       if (pred_valid === 1'b1) begin
@@ -463,7 +480,12 @@ module bittern_mc_tb;
 
   always begin
     @(negedge clk);
-    if (workload_run) begin
+    if (cycle < stall_end) begin
+      pred_ready = 1'b0;
+    end else if (burst_left != 0) begin
+      pred_ready = 1'b1;
+      burst_ready = 1'b1;
+    end else if (workload_run) begin
       pred_ready = 1'b1;
     end else begin
       if (ready_phase_left == 0) begin
@@ -490,6 +512,7 @@ module bittern_mc_tb;
   burst_t       bursts[$];
   int unsigned  burst_beat;
   int unsigned  bursts_accepted;
+  int unsigned  beats_requested;                       // sum of the accepted burst lengths
   int unsigned  max_outstanding;
   bit           ar_waiting;
   logic [47:0]  ar_held;
@@ -544,6 +567,7 @@ module bittern_mc_tb;
     end
     bursts.push_back(burst);
     bursts_accepted = bursts_accepted + 1;
+    beats_requested = beats_requested + int'(axi_arlen) + 1;
     if (bursts.size() > max_outstanding) begin
       max_outstanding = bursts.size();
     end
@@ -855,6 +879,11 @@ module bittern_mc_tb;
     end
   endtask
 
+  // RUN LIMITS FROM THE CASE
+  int unsigned cycle_limit;                            // 0 when the case sets none
+  int unsigned read_beat_limit;
+  int unsigned finish_cycle;                           // the last expected beat has arrived
+
   // THROUGHPUT WINDOW
   bit          figure_open;
   bit          figure_done;
@@ -894,6 +923,13 @@ module bittern_mc_tb;
     ready_stall_left = 0;
     burst_beat = 0;
     bursts_accepted = 0;
+    beats_requested = 0;
+    stall_end = 0;
+    burst_left = 0;
+    burst_ready = 1'b0;
+    cycle_limit = 0;
+    read_beat_limit = 0;
+    finish_cycle = 0;
     max_outstanding = 0;
     ar_waiting = 1'b0;
     ar_held = '0;
@@ -994,6 +1030,15 @@ module bittern_mc_tb;
           figure_cycles = figure_cycles + (cycle - figure_start_cycle);
           figure_samples = figure_samples + (samples_received - figure_start_samples);
         end
+        OP_STALL: begin
+          stall_end = cycle + int'(ops[i][287:256]);
+          burst_left = int'(ops[i][303:288]);
+          burst_ready = 1'b0;
+        end
+        OP_LIMITS: begin
+          cycle_limit = int'(ops[i][287:256]);
+          read_beat_limit = int'(ops[i][31:0]);
+        end
         OP_END: break;
         default: fail($sformatf("unknown op %h at stimulus line %0d", ops[i][319:312], i + 1));
       endcase
@@ -1010,12 +1055,25 @@ module bittern_mc_tb;
                      expected.size() - expect_next, expected[expect_next].command,
                      expected_position[expect_next]));
     end
+    finish_cycle = cycle;
     repeat (END_QUIET_CYCLES) @(clk_sample);
+
+    // limits
+    if (cycle_limit != 0 && finish_cycle > cycle_limit) begin
+      fail($sformatf("the last beat arrived at cycle %0d, the limit is %0d", finish_cycle, cycle_limit));
+    end
+    if (read_beat_limit != 0 && beats_requested > read_beat_limit) begin
+      fail($sformatf("%0d AXI read beats requested, the limit is %0d", beats_requested, read_beat_limit));
+    end
 
     $display("cycles %0d, commands %0d, beats %0d, samples %0d, beats dropped by reset %0d",
              cycle, commands_sent, beats_received, samples_received, beats_dropped);
-    $display("core resets %0d, register file resets %0d, AXI bursts %0d, most outstanding %0d",
-             core_resets, apb_resets, bursts_accepted, max_outstanding);
+    $display("core resets %0d, register file resets %0d, AXI bursts %0d of %0d beats, most outstanding %0d",
+             core_resets, apb_resets, bursts_accepted, beats_requested, max_outstanding);
+    if (cycle_limit != 0 || read_beat_limit != 0) begin
+      $display("limits: last beat at cycle %0d of %0d, AXI read beats %0d of %0d",
+               finish_cycle, cycle_limit, beats_requested, read_beat_limit);
+    end
     if (figure_done && figure_cycles != 0) begin
       $display("FIGURE samples_per_kcycle %0d", (longint'(figure_samples) * 1000) / longint'(figure_cycles));
     end

@@ -127,6 +127,55 @@ Reads have priority over fills on the same SRAM. A fill that has waited 8
 cycles takes the SRAM, and the sequencer leaves that cycle empty. The bubble
 costs throughput only, never data.
 
+Model checking
+~~~~~~~~~~~~~~
+
+The slot protocol and the bank arbiter are checked in two Murphi models
+(``make model``, about two minutes; not part of CI). ``model/murphi/slots.m``
+models the messages between the footprint generator, the fill and the
+sequencer, with a core reset in the same cycle or skewed between the two
+sides. It checks ownership, data, order, unexpected messages and deadlock,
+on a ring of 4 slots with footprints of 1 or 2 slots and parts of 1 or 2
+footprints (4.0 million states, 35 s). ``model/murphi/pipeline.m`` models the
+read and fill paths cycle by cycle on 2 by 2 banks: no read of unfilled data,
+no lost fill, no read and write on one SRAM in a cycle, bounded fill wait and
+no output buffer overflow (389,000 states, 86 s). The pipeline model scales
+the 8-cycle fill wait down to 2, the 16-cycle read pipeline to 3 and the
+output buffer to 2 beats; it has no reset, reads one footprint at a time and
+takes both column banks for every fill. ``slots.m`` has no timing, one part a
+command and whole tile rows a read. ``make model-faults`` breaks the models in
+20 ways and sees each caught.
+
+The models fixed these rules, which the RTL follows:
+
+* The core reset reaches every unit in the same cycle (every leaf of the
+  reset tree is one register from its root). With skew, ``fp_ready`` or
+  ``seq_cmd_ready`` high in reset loses a descriptor or a command.
+* All footprints of one part fit in the ring and in the sequencer's 16
+  footprint entries together; a part of more than the ring deadlocks.
+* The sequencer widens the 5-bit fill count by its changes (at most one a
+  cycle), since a plain modulo count aliases once 17 or more footprints are
+  live.
+* A tile row counts as filled only when its last write has been granted in
+  every row bank, not when it is decoded.
+* A read has priority on its SRAM, a fill takes both of its SRAMs or
+  neither, its wait counts cycles valid and not granted, and ``rd_hold``
+  comes from registers, which bounds a fill to 9 cycles.
+* Footprints are released one pulse each, in allocation order, no earlier
+  than the cycle in which their last read issued.
+* Output credits reset to the buffer depth, are taken at the read and
+  returned as a beat leaves; a return in the same cycle as a read counts.
+
+Two counterexamples have a targeted bench case: a 64x64 OBMC part with four
+above and four left neighbors on other references, nine footprints that
+nearly fill the ring, with more commands queued behind it (``test=ring``).
+The credit cases are exercised only by the random ``pred_ready`` of most
+runs, without a targeted stall during the no-beat rows. Two have no bench
+case yet: more than 16 live footprints (many 4x4 chroma blocks behind a slow
+AXI response), and ``rd_hold`` with a whole window row on one row bank,
+which needs 2 lanes, where a row takes 8 reads; the bench runs the 4-lane
+design only.
+
 Pipeline and latency
 --------------------
 

@@ -120,6 +120,14 @@ module bmc_axi_rd #(
   always_ff @(posedge clk) begin
     if (issue) begin
       ar_addr <= run_addr;
+    end
+  end
+
+  // The burst length is a control output, so it is known from reset on.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      axi_arlen <= 8'd0;
+    end else if (issue) begin
       axi_arlen <= 8'(burst_beats - 6'd1);
     end
   end

@@ -63,7 +63,9 @@ module bmc_out
   beat_t beat_s16;
   logic  load_s16;
   logic  load_s17;
-  beat_t beat_s17;
+  logic                   last_s17;
+  logic [LANES-1:0]       strb_s17;
+  logic [LANES-1:0][15:0] data_s17;
 
   // pred_ready arrives late in the cycle, so the buffer's next state is
   // formed for both of its values and it only selects.
@@ -117,13 +119,24 @@ module bmc_out
       beat_s16 <= entry[read_ptr];
     end
     if (load_s17) begin
-      beat_s17 <= beat_s16;
+      data_s17 <= beat_s16.data;
     end
   end
 
-  assign pred_last = beat_s17.last;
-  assign pred_strb = 4'(beat_s17.strb);
-  assign pred_data = 64'(beat_s17.data);
+  // Last and strobe are control outputs, so they are known from reset on.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_s17 <= 1'b0;
+      strb_s17 <= '0;
+    end else if (load_s17) begin
+      last_s17 <= beat_s16.last;
+      strb_s17 <= beat_s16.strb;
+    end
+  end
+
+  assign pred_last = last_s17;
+  assign pred_strb = 4'(strb_s17);
+  assign pred_data = 64'(data_s17);
 
   assign idle = (count == '0) && !valid_s16 && !pred_valid;
 

@@ -352,3 +352,115 @@ Known gaps
   run and counts whole cycles between two ops, not between beats.
 * The sample point is 50 ps before the rising edge, so a netlist with
   annotated delays longer than that would need an earlier sample point.
+
+Reset X check
+-------------
+
+Risk R8 of the design review is also covered by a short four-state
+simulation, in which no control output may be unknown after reset.
+``tb/reset_xcheck_tb.sv`` (module ``bittern_mc_xcheck_tb``) is that run. It
+is a second, small bench that reaches only the ports of ``bittern_mc``, so
+the same file runs on the RTL and on a synthesized or placed netlist. Every register of the design starts
+unknown, as it does in a four-state simulator. The clocks, the drive at
+falling edges and the sample points are those of the main bench.
+
+The run goes through these steps:
+
+* Both resets are low from time zero, with ``cmd_valid``, ``axi_rvalid``,
+  ``apb_psel``, ``scan_en``, ``test_mode`` and ``scan_in`` low and
+  ``pred_ready`` and ``axi_arready`` high. Each reset is held for exactly
+  its minimum low time from the interface note and rises at the next
+  falling edge of its own clock, so ``presetn`` rises at 48.2 ns (64
+  ``clk`` cycles) and ``rst_n`` at 70.4 ns (7 ``pclk`` cycles).
+* After 300 idle ``clk`` cycles the bench replays the configuration
+  writes, the ``STATUS`` poll and the first command of the ``basic`` case
+  (one beat, four prediction beats), read with ``$readmemh`` together with
+  the shared frame memory. The beats are compared with the case's
+  ``expect.hex`` and ``STATUS`` is read afterwards.
+* A core reset alone and then a register file reset alone follow, each of
+  minimum length and each followed by 300 idle cycles, and ``STATUS`` is
+  read once more. The run ends at ``clk`` cycle 2996.
+
+The AXI slave accepts every address, returns data in order 8 cycles later
+and drops its bursts while ``rst_n`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - when
+     - outputs
+     - rule
+   * - ``rst_n`` low, from the second ``clk`` sample point
+     - ``cmd_ready``, ``pred_valid``, ``axi_arvalid``, ``axi_rready``
+     - low
+   * - ``rst_n`` low, from the sixth ``clk`` sample point
+     - ``pred_last``, ``pred_strb``, ``axi_arlen``
+     - known
+   * - ``presetn`` low, from the second ``pclk`` sample point
+     - ``apb_pready``
+     - low
+   * - every ``clk`` sample point with ``rst_n`` high, after its first rise
+     - ``cmd_ready``, ``pred_valid``, ``pred_last``, ``pred_strb``,
+       ``axi_arvalid``, ``axi_arlen``, ``axi_rready``
+     - known
+   * - the same, with ``pred_valid`` or ``axi_arvalid`` high
+     - ``pred_data`` or ``axi_araddr``
+     - known
+   * - every ``pclk`` sample point with ``presetn`` high, after its first
+       rise
+     - ``apb_pready``, ``apb_pslverr``, and ``apb_prdata`` once an access
+       has completed
+     - known
+
+The ports in the first and third rows are gated by the reset pins and are
+low at once. The others wait for the synchronized reset, which reaches the
+unit registers at the fifth edge of their clock (three synchronizer
+stages, the leaf register and the register itself), hence the sixth sample
+point. A minimum ``presetn`` ends before its fifth ``pclk`` edge, so
+``apb_pslverr`` is judged only after the release.
+
+Each kind of failure is printed once, when first seen, with the time and
+both cycle counts, and is counted after that. The run then prints each
+kind with its count and last ``clk`` cycle, and ends with ``XCHECK PASS``,
+or with ``XCHECK FAIL`` and ``$fatal``.
+
+``make xcheck`` runs it on the files of ``design.json`` with the models of
+``tb/models/``. ``make xcheck-netlist NETLIST=<file>`` runs it on a netlist
+with the standard-cell models of the ASAP7 kit (copied for the LVT and SLVT
+names into ``build/xcheck/``), the SRAM model of ``tb/models/`` and no
+timing. ``make xcheck-test`` runs it on a copy of the RTL in which
+``apb_pslverr`` has lost its reset and passes when that copy fails. Logs are
+in ``build/xcheck/``, and the simulator's command is in ``tools/xcheck.mk``.
+
+Results
+~~~~~~~
+
+The first run on the RTL failed: ``axi_arlen`` of ``bmc_axi_rd`` and the
+last and strobe fields of the ``pred_data`` register of ``bmc_out`` had no
+reset, since they are loaded with data, so ``axi_arlen`` stayed unknown
+until the first burst (cycle 1501) and ``pred_last`` and ``pred_strb`` until
+the first beat (cycle 1552). The synthesized and placed netlists showed the
+same. They drive control outputs of the ports, so the RTL now resets these
+13 flops, and the run prints ``XCHECK PASS`` at ``clk`` cycle 2996 in under a
+second. The netlist run after that change has not been made yet.
+
+We saw the check fail on purpose as well. Without the reset of
+``apb_pslverr``, the run reports ``apb_pslverr unknown after reset`` at
+53.1 ns, in the first ``pclk`` cycle after ``presetn`` rose, 26 times until
+the first access. A ``pred_valid`` register without its reset is not
+caught, because ``pred_ready`` is high in reset and clears it. With
+``pred_ready`` held low through the power-on reset, that copy reports
+``pred_valid`` unknown 4 cycles after ``rst_n`` rose, and the command never
+completes.
+
+Limits of the X check:
+
+* The RTL takes the else branch of an ``if`` on an unknown condition, so a
+  register without reset can still come out known there. The netlist run
+  does not have that optimism.
+* The readies are high in reset, so a valid register that its ready clears
+  is not caught (``pred_valid`` above).
+* Each reset rises at a falling edge of its own clock, with ``pclk`` at a
+  fixed phase, so other phases of the release against the synchronizers
+  are not tried.
+* ``scan_out`` is not checked.

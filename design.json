@@ -6,6 +6,7 @@
     "rtl/bmc_sync.sv",
     "rtl/bmc_clock_gate.sv",
     "rtl/bmc_sram.sv",
+    "rtl/bmc_test_mux.sv",
     "rtl/bmc_reset.sv",
     "rtl/bmc_apb.sv",
     "rtl/bmc_cmd.sv",

@@ -21,7 +21,12 @@ module bmc_reset #(
   );
 
   // The pin bypasses the synchronizer in test mode so that scan capture controls the leaves.
-  assign reset_root = test_mode ? ~reset_n : ~reset_n_sync;
+  bmc_test_mux u_test_mux (
+    .test_mode  (test_mode),
+    .test_value (~reset_n),
+    .func_value (~reset_n_sync),
+    .selected   (reset_root)
+  );
 
   // LEAF REGISTERS
   always_ff @(posedge clk) begin

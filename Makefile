@@ -1,0 +1,176 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := all
+
+export FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+PYTHON ?= python3
+
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+ORFS_WORK := $(abspath $(BUILD)/orfs)
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/bittern_mc/base
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/bmc_pkg.sv $(filter-out rtl/bmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+include tools/tools.mk
+-include tb/sim.mk
+-include model/cases.mk
+-include model/coef.mk
+-include model/murphi/model.mk
+-include tools/xcheck.mk
+
+.PHONY: all synth synth-lanes2 floorplan place views ci signoff signoff-early \
+        check-place check-place-test check-floorplan check-floorplan-test equiv clean FORCE
+
+all: place views
+
+# STAMPS
+# A stamp holds the hash of a stage's inputs and changes only when their
+# content does, so a stage is redone for changed content and not for dates.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/bittern_mc.v
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(sort $(RTL_FILES) $(wildcard rtl/*.sv)) tools/synth.tcl tools/tools.mk flow/bittern_mc.sdc,$(RTL_FILES) $(SYNTH_VERSION))
+
+$(NETLIST): $(STAMPS)/synth
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_THREADS=$(THREADS) $(call SYNTH_CMD,$(SYNTH_DIR),$(RTL_FILES)) > $(BUILD)/synth.log 2>&1 || { tail -30 $(BUILD)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(BUILD)/synth.log || true
+	echo "rtl $$(cat $(RTL_FILES) | sha256sum | cut -c1-12)" > $(SYNTH_DIR)/summary.txt
+	$(PYTHON) flow/cell_report.py $(SYNTH_DIR)/bittern_mc.v >> $(SYNTH_DIR)/summary.txt
+	@cat $(SYNTH_DIR)/summary.txt
+
+synth: $(NETLIST)
+
+# The record run at two lanes, from a copy of the package.
+LANES2_DIR := $(BUILD)/synth_lanes2
+synth-lanes2:
+	mkdir -p $(LANES2_DIR)/rtl $(LANES2_DIR)/out
+	sed 's/localparam int LANES = 4;/localparam int LANES = 2;/' rtl/bmc_pkg.sv > $(LANES2_DIR)/rtl/bmc_pkg.sv
+	grep -q 'LANES = 2;' $(LANES2_DIR)/rtl/bmc_pkg.sv
+	SYNTH_THREADS=$(THREADS) $(call SYNTH_CMD,$(LANES2_DIR)/out,$(subst rtl/bmc_pkg.sv,$(LANES2_DIR)/rtl/bmc_pkg.sv,$(RTL_FILES))) > $(LANES2_DIR)/synth.log 2>&1 || { tail -30 $(LANES2_DIR)/synth.log; exit 1; }
+	$(PYTHON) flow/cell_report.py $(LANES2_DIR)/out/bittern_mc.v | tee $(LANES2_DIR)/summary.txt
+
+# LAYOUT
+# The ORFS stages run on the synthesized netlist, each from its own do- target.
+# The outline follows the netlist until RTL freeze, when build/flow/outline.mk
+# is committed as flow/outline.mk.
+ifneq ($(wildcard flow/outline.mk),)
+OUTLINE := flow/outline.mk
+else
+OUTLINE := $(BUILD)/outline.mk
+endif
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+       WORK_HOME=$(ORFS_WORK) NETLIST=$(ORFS_RESULTS)/1_2_yosys.v OUTLINE=$(abspath $(OUTLINE)) \
+       OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
+EXPORT = ODB_FILE=$(ORFS_RESULTS)/$(1).odb SDC_FILE=$(ORFS_RESULTS)/$(1).sdc OUT=$(abspath $(2)) \
+         $(LAYOUT_CMD) flow/export.tcl > $(2)_export.log 2>&1 || { tail -30 $(2)_export.log; exit 1; }
+
+FLOORPLAN_DEF := $(BUILD)/floorplan/bittern_mc.def
+FLOORPLAN_INPUTS := $(NETLIST) $(wildcard flow/outline.mk) flow/bittern_mc.sdc flow/config.mk flow/outline.py flow/macros.tcl \
+                    flow/dont_use.tcl flow/taps.tcl flow/grid.tcl flow/scan_swap.tcl flow/export.tcl
+
+$(STAMPS)/floorplan: FORCE | $(NETLIST)
+	$(call stamp,$(FLOORPLAN_INPUTS),$(LAYOUT_VERSION))
+
+$(FLOORPLAN_DEF): $(STAMPS)/floorplan
+	rm -rf $(ORFS_WORK) $(BUILD)/floorplan
+	mkdir -p $(ORFS_RESULTS)
+	$(PYTHON) flow/outline.py $(NETLIST) $(BUILD)/outline.mk
+	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	cp flow/bittern_mc.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan > $(BUILD)/floorplan.log 2>&1 || { tail -30 $(BUILD)/floorplan.log; exit 1; }
+	$(call EXPORT,2_floorplan,$(BUILD)/floorplan)
+
+floorplan: $(FLOORPLAN_DEF)
+
+PLACE_DEF := $(BUILD)/place/bittern_mc.def
+PLACE_INPUTS := $(FLOORPLAN_DEF) flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/place_repair.tcl flow/export.tcl
+
+$(STAMPS)/place: FORCE | $(FLOORPLAN_DEF)
+	$(call stamp,$(PLACE_INPUTS),$(LAYOUT_VERSION))
+
+$(PLACE_DEF): $(STAMPS)/place
+	rm -rf $(BUILD)/place
+	$(ORFS) do-place > $(BUILD)/place.log 2>&1 || { tail -30 $(BUILD)/place.log; exit 1; }
+	$(call EXPORT,3_place,$(BUILD)/place)
+	$(PYTHON) flow/slack_by_unit.py $(BUILD)/place/failing.tsv > $(BUILD)/place/slack_by_unit.txt
+	@cat $(BUILD)/place/timing.txt
+
+place: $(PLACE_DEF)
+
+# VIEWS
+VIEWS := $(BUILD)/views
+$(VIEWS)/%.png: $(BUILD)/%/bittern_mc.def flow/views.tcl
+	@mkdir -p $(VIEWS)
+	DEF_FILE=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/views.tcl > $(VIEWS)/$*.log 2>&1
+
+views: $(VIEWS)/floorplan.png $(VIEWS)/place.png
+
+# CHECKS
+check-place: $(PLACE_DEF)
+	ODB_FILE=$(ORFS_RESULTS)/3_place.odb TIMING=$(abspath $(BUILD)/place/timing.txt) PENDING=$(abspath signoff/pending) \
+	  $(LAYOUT_CMD) flow/check_place.tcl > $(BUILD)/check_place.log 2>&1; status=$$?; \
+	  grep -h "^check_place:" $(BUILD)/check_place.log; \
+	  if sed -n '/^check_place: reading/,/^check_place: read /p' $(BUILD)/check_place.log | grep -E "STA-0(363|366|367|471)"; then \
+	    echo "check_place: FAIL constraints above match nothing"; status=1; fi; \
+	  exit $$status
+
+# A copy of the placement with a turned, overlapping SRAM and a cell off VSS
+# must fail the check.
+check-place-test: $(PLACE_DEF)
+	mkdir -p $(BUILD)/check_place_test
+	ODB_FILE=$(ORFS_RESULTS)/3_place.odb DAMAGED=$(abspath $(BUILD)/check_place_test/damaged.odb) \
+	  $(LAYOUT_CMD) flow/damage_place.tcl > $(BUILD)/check_place_test/damage.log 2>&1
+	ODB_FILE=$(abspath $(BUILD)/check_place_test/damaged.odb) TIMING=$(abspath $(BUILD)/place/timing.txt) \
+	  PENDING=$(abspath signoff/pending) $(LAYOUT_CMD) flow/check_place.tcl > $(BUILD)/check_place_test/check.log 2>&1; \
+	  status=$$?; grep -h "^check_place: FAIL" $(BUILD)/check_place_test/check.log; \
+	  for kind in "has orientation R180" "overlaps" "supply pins are on no supply net"; do \
+	    grep -q "$$kind" $(BUILD)/check_place_test/check.log || { echo "check_place missed: $$kind"; exit 1; }; done; \
+	  test $$status -ne 0 && echo "check-place-test: the damaged placement fails as it should"
+
+check-floorplan: $(PLACE_DEF)
+	$(PYTHON) flow/check_floorplan.py $(PLACE_DEF)
+
+check-floorplan-test: $(PLACE_DEF)
+	$(PYTHON) flow/test_check_floorplan.py $(PLACE_DEF)
+
+EQUIV_DIR := $(BUILD)/equiv
+equiv: $(PLACE_DEF)
+	$(call EQUIV_CMD,$(EQUIV_DIR),$(BUILD)/place/bittern_mc.v,$(SYNTH_DIR)/stages,$(RTL_FILES))
+
+# SIGN-OFF
+signoff:
+	signoff run signoff/bittern_mc.toml
+
+signoff-early: $(PLACE_DEF)
+	signoff run signoff/bittern_mc.toml --early $(PLACE_DEF)
+
+# Fragments add their own tests to CI_EXTRA.
+ci:
+	signoff validate signoff/bittern_mc.toml
+	signoff run signoff/bittern_mc.toml --only lock,design,bench,mutants -j 12
+	$(MAKE) place
+	$(MAKE) check-place
+	$(MAKE) check-place-test
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-test
+	$(MAKE) equiv
+	$(MAKE) signoff-early
+	$(if $(strip $(CI_EXTRA)),$(MAKE) $(CI_EXTRA))
+
+clean:
+	rm -rf $(BUILD)

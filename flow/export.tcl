@@ -1,0 +1,37 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set out $::env(OUT)
+file mkdir $out
+
+# CORNERS
+define_corners slow fast
+foreach corner {slow fast} process {SS FF} {
+  foreach group {AO INVBUF OA SIMPLE} stamp {211120 220122 211120 211120} {
+    foreach vt {LVT SLVT} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${stamp}.lib.gz
+    }
+  }
+  foreach vt {LVT SLVT} {
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+}
+
+read_db $::env(ODB_FILE)
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+# VIEWS
+write_def $out/bittern_mc.def
+write_verilog $out/bittern_mc.v
+
+# TIMING
+estimate_parasitics -placement
+set report [open $out/timing.txt w]
+puts $report "setup_wns_ps [format %.1f [worst_slack -max -scene slow]]"
+puts $report "setup_tns_ps [format %.1f [total_negative_slack -max -scene slow]]"
+puts $report "hold_wns_ps [format %.1f [worst_slack -min -scene fast]]"
+close $report
+report_checks -path_delay max -scene slow -group_path_count 30 -fields {fanout capacitance slew} > $out/setup_paths.txt
+report_checks -path_delay min -scene fast -group_path_count 10 > $out/hold_paths.txt
+report_failing_paths -format tsv -scene slow -file $out/failing.tsv
+report_design_area > $out/area.txt

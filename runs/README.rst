@@ -1,0 +1,91 @@
+Layout runs
+===========
+
+Each row is one run of the flow on the RTL named by the first 12 hex digits
+of the SHA-256 of its source files, in the order of ``design.json``. Slack is
+at the slow corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% OCV
+and the 22 ps setup uncertainty in, on wires estimated from the placement.
+Hold is at the fast corner before any clock tree, so it only shows that the
+paths are timed. Cells count buffers and exclude taps; utilization is that of
+the placed design, macros included. Overflow and DRC counts come once the
+design is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS ps
+     - TNS ps
+     - hold ps
+     - overflow
+     - DRC
+     - cell area um2
+     - utilization
+     - cells
+   * - r01 (LANES=4, medium effort)
+     - d3cbb2aad58e
+     - placement
+     - -74.7
+     - -831.9
+     - -16.8
+     - n/a
+     - n/a
+     - 18,714
+     - 68%
+     - 114,473
+   * - r01 (LANES=2, high effort)
+     - d3cbb2aad58e
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,266
+     - n/a
+     - 82,222
+   * - r02 (LANES=4, high effort)
+     - d3cbb2aad58e
+     - placement
+     - -76.8
+     - -537.9
+     - -15.6
+     - n/a
+     - n/a
+     - 18,017
+     - 67%
+     - 104,910
+   * - r02 (with setup repair)
+     - d3cbb2aad58e
+     - placement
+     - +33.2
+     - 0.0
+     - -11.0
+     - n/a
+     - n/a
+     - 17,665
+     - 67%
+     - 104,715
+   * - r03 (CI flow)
+     - 00d545daf284
+     - placement
+     - +1.4
+     - 0.0
+     - -14.6
+     - n/a
+     - n/a
+     - 18,788
+     - 68%
+     - 109,137
+
+Records:
+
+* ``r01_trial_synthesis.rst``: cell and flop counts at 4 and 2 lanes, and the
+  outline that follows from them.
+* ``r02_placement.rst``: synthesis effort and setup repair at placement, the
+  worst paths by unit, and the equivalence check of the placed netlist.
+* ``r03_current_rtl.rst``: the whole CI flow on the current RTL, the barred
+  cells and the price of period in the setup repair, and the crossing that
+  synthesis breaks in the reset bypass.

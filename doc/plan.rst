@@ -481,6 +481,28 @@ Size estimate
      - 89,000
      - 18,900
 
-Keeping registers for the equivalence checks adds about 5%, so we expect
+Keeping registers for the equivalence checks adds about 5%, so we expected
 about 93,000 cells. The count must stay under 110,000 cells, the sign-off
 capacity for one ASAP7 level on this machine.
+
+Trial synthesis corrected the estimate (runs r01 and r03 in runs/). At 4
+lanes the block has 97,700 to 107,700 cells, depending on the synthesis
+effort and the RTL revision, and 26,000 to 27,200 flops; at 2 lanes it has
+82,222 cells. A lane costs about 7,700 cells, well under the 12,000 planned,
+but the rest is larger than planned:
+
+* the decompressor holds five tiles of AXI beats (3,840 flops), because four
+  gave only 2,180 samples per kilocycle on the workload and five give 2,331;
+* each SRAM has its own write data pin register (1,920 flops in all), which
+  holds a fill until the arbiter grants it;
+* the register file keeps four copies of the 400-bit configuration (next,
+  held, pending, active);
+* the output buffer, the OBMC hold and the sequencer's footprint ring are
+  close to their planned sizes.
+
+The sizing rule still gives 4 lanes: 2 lanes would be nearest 85,000 cells
+but reach only 1.18 samples per cycle. With the scan flops at their own size
+the cells take about 18,500 um2, so the 66% outline is a core of about 197
+by 315 um, 13 um wider and 21 um taller than the first estimate, with a
+logic band of about 147 um between the SRAM tiers. The outline follows the
+netlist until RTL freeze and is fixed from then on.

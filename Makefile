@@ -22,6 +22,7 @@ include tools/tools.mk
 -include model/coef.mk
 -include model/murphi/model.mk
 -include tools/xcheck.mk
+-include tools/scan.mk
 
 .PHONY: all synth synth-lanes2 floorplan place views ci signoff signoff-early \
         check-place check-place-test check-floorplan check-floorplan-test equiv clean FORCE
@@ -76,7 +77,7 @@ endif
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
        WORK_HOME=$(ORFS_WORK) NETLIST=$(ORFS_RESULTS)/1_2_yosys.v OUTLINE=$(abspath $(OUTLINE)) \
        OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
-EXPORT = ODB_FILE=$(ORFS_RESULTS)/$(1).odb SDC_FILE=$(ORFS_RESULTS)/$(1).sdc OUT=$(abspath $(2)) \
+EXPORT = ODB_FILE=$(ORFS_RESULTS)/$(1).odb SDC_FILE=$(ORFS_RESULTS)/$(1).sdc OUT=$(abspath $(2)) $(3) \
          $(LAYOUT_CMD) flow/export.tcl > $(2)_export.log 2>&1 || { tail -30 $(2)_export.log; exit 1; }
 
 FLOORPLAN_DEF := $(BUILD)/floorplan/bittern_mc.def
@@ -111,6 +112,20 @@ $(PLACE_DEF): $(STAMPS)/place
 	@cat $(BUILD)/place/timing.txt
 
 place: $(PLACE_DEF)
+
+CTS_DEF := $(BUILD)/cts/bittern_mc.def
+CTS_INPUTS := $(PLACE_DEF) flow/config.mk flow/bittern_mc.sdc flow/cts_setup.tcl flow/cts_repair.tcl flow/export.tcl
+
+$(STAMPS)/cts: FORCE | $(PLACE_DEF)
+	$(call stamp,$(CTS_INPUTS),$(LAYOUT_VERSION))
+
+$(CTS_DEF): $(STAMPS)/cts
+	rm -rf $(BUILD)/cts
+	$(ORFS) do-cts > $(BUILD)/cts.log 2>&1 || { tail -30 $(BUILD)/cts.log; exit 1; }
+	$(call EXPORT,4_cts,$(BUILD)/cts,TREE=1)
+	@cat $(BUILD)/cts/timing.txt
+
+cts: $(CTS_DEF)
 
 # VIEWS
 VIEWS := $(BUILD)/views

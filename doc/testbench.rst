@@ -464,3 +464,185 @@ Limits of the X check:
   fixed phase, so other phases of the release against the synchronizers
   are not tried.
 * ``scan_out`` is not checked.
+
+Scan shift simulation
+---------------------
+
+The layout flow turns every flop into an ASAP7 scan flop after the floorplan
+and stitches 17 chains by location after global placement, 0 to 15 on
+``clk`` and 16 on ``pclk``. The scan flop has a QN output only, and each QN
+is wired straight to the next SI, so every stage inverts and nothing
+compensates for it. Buffers and inverters that placement and repair add on
+the scan nets change the inversion again. We check on a netlist that every
+chain shifts from ``scan_in[i]`` to ``scan_out[i]`` with the length and the
+inversion that the netlist gives it.
+
+``flow/scan_chains.py`` reads the netlist and follows each chain from
+``scan_in[i]`` through buffers and inverters to an SI pin, then from that
+flop's QN to the next SI, until it reaches ``scan_out[i]``. The clock of
+each flop is traced from its CLK pin back to an input port through buffers,
+inverters and clock gates. The script prints a table of the chains and
+writes two files into the run folder:
+
+* ``chains.tsv``, one row per flop in shift order, with its position from
+  ``scan_in``, cell, clock and the inverters ahead of its SI.
+* ``chains.hex``, read by the bench with ``$readmemh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word of ``chains.hex``
+     - content
+   * - 3i
+     - length of chain i
+   * - 3i + 1
+     - inversion parity of chain i, 1 when ``scan_out`` carries the
+       complement of the bit shifted in
+   * - 3i + 2
+     - clock of chain i (0 ``clk``, 1 ``pclk``, 2 mixed, 3 none)
+   * - 51
+     - number of scan flops in the netlist
+
+A net that reaches no SI or more than one, a chain that ends at another
+chain's port, a flop reached twice, a chain on more than one clock and scan
+flops on no chain are printed as problems. The script still writes both
+files, so that the bench fails on the result.
+
+The bench
+~~~~~~~~~
+
+``tb/scan_shift_tb.sv`` (module ``bittern_mc_scan_tb``) reaches only the
+ports of ``bittern_mc``. It holds ``test_mode`` and ``scan_en`` high and
+both resets low from time zero, with every other input low. In test mode
+the reset pins reach the reset leaves past the synchronizers, but the leaves
+are scan flops themselves, so the reset level matters only in capture.
+``scan_en`` holds every clock gate open. ``clk`` and ``pclk`` both run at
+10 ns on the same edges. ``scan_in`` is driven and ``scan_out`` sampled at
+the falling edges.
+
+Each chain is fed, in order:
+
+* zeros, for the longest chain plus 16 cycles, which flushes the unknown
+  start state,
+* a single one as a marker,
+* a pseudo-random pattern of exactly the chain's length (xorshift32, seeded
+  from the simulator seed and the chain number),
+* the complement of the pattern, so that every flop holds both values,
+* zeros until the complement is out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - failure line (examples)
+   * - the chain lengths add up to the scan flops of the netlist
+     - ``SCAN FAIL total: the chains hold 27032 flops, the netlist has 27238
+       scan flops``
+   * - every chain has flops, chains 0 to 15 are on ``clk`` and chain 16 on
+       ``pclk``
+     - ``SCAN FAIL chain 16 is on clk, expected pclk``
+   * - ``scan_out`` after the flush is the chain's parity
+     - ``SCAN FAIL chain 9: scan_out[9] = 0 after 1668 cycles of zeros,
+       expected 1``
+   * - the marker comes out after exactly the chain's length
+     - ``SCAN FAIL chain 0: the marker came out after 1648 cycles, the
+       netlist has 1649 flops in the chain``
+   * - from cycle L on, every bit at ``scan_out`` is the bit shifted in L
+       cycles before, inverted when the parity is 1
+     - ``SCAN FAIL chain 0, bit 4 of the pattern (flop 1644 from scan_in):
+       scan_out[0] = 1, expected 0, cycle 3322``
+
+The flop named in a bit failure is the one that held the bit when the chain
+was full, counted from ``scan_in`` as in ``chains.tsv``. The first five bit
+failures of a chain are printed, and the rest are counted. The run ends with
+a row per chain (length, measured length, parity, wrong bits), then
+``SCAN PASS``, or ``SCAN FAIL`` and ``$fatal``.
+
+Running it
+~~~~~~~~~~
+
+``tools/scan.mk`` holds the targets and the simulator's command. ``make
+scan-sim`` runs the script and the bench on the placed netlist
+(``build/flow/place/bittern_mc.v``), and ``make scan-sim
+NETLIST=<file>`` on another one, such as the routed netlist. The netlist
+runs from unknown values without timing, with the kit's cell models copied
+for the LVT and SLVT names into ``build/scan/cells`` as for the X check, and
+with the SRAM model of ``tb/models``. ``SCAN_SEED`` sets the seed (1 by
+default). The files of a run are in ``build/scan/netlist/``. ``make
+scan-sim-test`` writes a copy of the netlist with two faults and passes only
+when the bench fails the total and chain 9, and no other chain:
+
+* the SI pins of two flops of chain 3, an eighth and a quarter of the way
+  along (206 and 412 in the placed netlist), swapped, which closes the flops
+  between them into a loop of their own and leaves chain 3 whole but
+  shorter,
+* the SE pin of the flop a third of the way along chain 9 (549) tied low.
+
+Both targets are in ``CI_EXTRA`` and take about 20 s together.
+
+Results
+~~~~~~~
+
+On the placed netlist every chain shifts its full pattern and the run ends
+with ``SCAN PASS: 17 chains, 27238 scan flops, 6624 cycles``. The script
+takes about 3.5 s and the simulation about 3 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - parity
+   * - 0, 1, 3, 5, 8, 10, 12, 14
+     - ``clk``
+     - 1648
+     - 0
+   * - 2, 4, 9, 11, 13, 15
+     - ``clk``
+     - 1647
+     - 1
+   * - 6
+     - ``clk``
+     - 1652
+     - 0
+   * - 7
+     - ``clk``
+     - 1643
+     - 1
+   * - 16
+     - ``pclk``
+     - 877
+     - 1
+
+The inverters on the scan paths come in pairs, so the parity of each chain
+is its length modulo 2. Chains 0 to 15 hold 26361 flops and chain 16 holds
+877.
+
+The netlist after clock tree synthesis, whose flops sit 9 or 10 cells behind
+``clk`` (buffers and the clock gate) and 5 behind ``pclk``, gives the same
+chains in the same order and passes as well. Before that we took the clock of one flop of
+chain 5 through 64 extra buffers in a copy of the placed netlist, and the
+chain still shifted correctly. A zero-delay clock tree is therefore not
+expected to race in the simulator, and the bench needs no delays.
+
+We saw each check fail. ``make scan-sim-test`` reports the total (27032
+flops in the chains) and chain 9, which the flop with SE low breaks (3330
+of 4978 bits wrong). Three faults in a copy of
+the parameter file (chain 0 one flop longer, the parity of chain 2 flipped,
+chain 16 on ``clk``) gave the total, the marker, the flush and the clock
+failures above. A copy of the netlist with one SI net driving two flops of
+chain 6, one flop of chain 2 clocked by ``pclk`` and the outputs of chains 4
+and 5 crossed made the script report a fork, a chain on ``clk+pclk``, two
+chains ending at the wrong port and 1647 flops on no chain.
+
+Limits:
+
+* Only shift is simulated. Capture with ``scan_en`` low, and the test-mode
+  reset path, are not exercised.
+* There is no timing, so hold on the scan paths is left to static timing.
+* The chains are checked against the netlist itself, not against the order
+  that the stitching chose. A chain that is whole but shorter, as chain 3 in
+  the test, is caught only by the total.
+* The clock trace follows buffers, inverters and clock gates. A flop behind
+  any other cell is reported with an unknown clock, and its chain fails.

@@ -3,8 +3,9 @@ BITTERN-MC testbench
 
 ``tb/bittern_mc_tb.sv`` checks ``bittern_mc`` at its ports against the test
 cases of the reference model. We wrote it from the interface note alone. It
-instantiates the design once as ``dut``, holds ``scan_en``, ``test_mode`` and
-``scan_in`` low, and reaches nothing inside it. Each run reads one case from
+instantiates the design once as ``dut``, holds ``scan_en`` and ``scan_in``
+low, holds ``test_mode`` low outside a short phase of the ``resets`` run, and
+reaches nothing inside it. Each run reads one case from
 ``tests/cases/<run>/`` (formats in the verification note), plays its
 stimulus, models the AXI memory, takes the prediction beats and compares
 every beat with the expected one.
@@ -208,7 +209,14 @@ verification note.
    * - ``+test=config``
      -
    * - ``+test=resets +verilator+rand+reset+2 +seed=5``
-     - random start state of the design and of the bench's variables
+     - random start state of the design and of the bench's variables. At
+       the end of the run the bench counts the ``clk`` cycles from the
+       release of a minimum core reset to ``cmd_ready`` high, once in
+       functional mode and once with ``test_mode`` raised during the reset
+       (5 and 2 on the RTL), and then gives a normal reset that must bring
+       back the functional count. The run fails unless test mode saves at
+       least 2 cycles, which it does not when the reset select ignores
+       ``test_mode``.
    * - ``+test=random +seed=11``
      - another seed for the bench's own randomness
 

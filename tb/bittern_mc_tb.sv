@@ -26,6 +26,8 @@ module bittern_mc_tb;
   localparam int unsigned RESET_PCLK_CYCLES = 4;
   localparam int unsigned RESET_CORE_PCLK_CYCLES = 7;    // rst_n also spans 7 pclk cycles
   localparam int unsigned RESET_SETTLE_CYCLES = 4;     // initial clk cycles before outputs are judged
+  localparam int unsigned RELEASE_TIMEOUT = 64;        // clk cycles from rst_n rising to cmd_ready
+  localparam int unsigned BYPASS_GAIN = 2;             // test mode saves at least these cycles
 
   // AXI SLAVE
   localparam int unsigned WORKLOAD_AXI_LATENCY = 16;
@@ -852,6 +854,65 @@ module bittern_mc_tb;
     at_clk_drive = 1'b0;
   endtask
 
+  // TEST MODE RELEASE
+  // test_mode changes one cycle after rst_n falls. The hold is that of
+  // core_reset, and the count is of clk edges from the release to the first
+  // sample point with cmd_ready high.
+  task automatic time_core_release(input logic mode, output int unsigned edges);
+    @(negedge clk);
+    drop_through_command = highest_sent_command;
+    rst_n = 1'b0;
+    core_resets = core_resets + 1;
+    start_pclk = pclk_cycle;
+    $display("cycle %0d: core reset, test_mode %b", cycle, mode);
+    @(negedge clk);
+    test_mode = mode;
+
+    repeat (RESET_CLK_CYCLES - 1) @(negedge clk);
+    while (pclk_cycle - start_pclk < RESET_CORE_PCLK_CYCLES + 1) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    edges = 0;
+    @(clk_sample);
+    while (cmd_ready !== 1'b1 && edges < RELEASE_TIMEOUT) begin
+      edges = edges + 1;
+      @(clk_sample);
+    end
+    if (cmd_ready !== 1'b1) begin
+      fail($sformatf("cmd_ready not high %0d cycles after rst_n rose with test_mode %b", RELEASE_TIMEOUT, mode));
+    end
+    at_clk_drive = 1'b0;
+    at_pclk_drive = 1'b0;
+  endtask
+
+  task automatic check_test_mode_release();
+    int unsigned functional_edges;
+    int unsigned test_edges;
+    int unsigned restored_edges;
+
+    time_core_release(1'b0, functional_edges);
+    time_core_release(1'b1, test_edges);
+    $display("rst_n release to cmd_ready: %0d clk cycles in functional mode, %0d in test mode",
+             functional_edges, test_edges);
+    if (test_edges + BYPASS_GAIN > functional_edges) begin
+      fail($sformatf("test_mode gains less than %0d cycles at the core release: %0d cycles, functional %0d",
+                     BYPASS_GAIN, test_edges, functional_edges));
+    end
+
+    // test_mode drops only once the synchronizer holds the released rst_n,
+    // because the switch would otherwise reassert the core reset.
+    repeat (functional_edges) @(negedge clk);
+    test_mode = 1'b0;
+    time_core_release(1'b0, restored_edges);
+    if (restored_edges != functional_edges) begin
+      fail($sformatf("after test mode the core leaves reset in %0d cycles, before in %0d",
+                     restored_edges, functional_edges));
+    end
+  endtask
+
   function automatic bit is_apb_op(input logic [7:0] op);
     return op == OP_APB_WRITE || op == OP_APB_READ || op == OP_POLL;
   endfunction
@@ -1057,6 +1118,11 @@ module bittern_mc_tb;
     end
     finish_cycle = cycle;
     repeat (END_QUIET_CYCLES) @(clk_sample);
+
+    // test mode release
+    if (test_name == "resets") begin
+      check_test_mode_release();
+    end
 
     // limits
     if (cycle_limit != 0 && finish_cycle > cycle_limit) begin

@@ -24,7 +24,8 @@ include tools/tools.mk
 -include tools/xcheck.mk
 -include tools/scan.mk
 
-.PHONY: all synth synth-lanes2 floorplan place views ci signoff signoff-early \
+.PHONY: all synth synth-lanes2 floorplan place cts route final eco views ci signoff signoff-early \
+        reports report-timing reports-test check-route check-route-test \
         check-place check-place-test check-floorplan check-floorplan-test equiv clean FORCE
 
 all: place views
@@ -114,7 +115,7 @@ $(PLACE_DEF): $(STAMPS)/place
 place: $(PLACE_DEF)
 
 CTS_DEF := $(BUILD)/cts/bittern_mc.def
-CTS_INPUTS := $(PLACE_DEF) flow/config.mk flow/bittern_mc.sdc flow/cts_setup.tcl flow/cts_repair.tcl flow/export.tcl
+CTS_INPUTS := $(PLACE_DEF) flow/config.mk flow/post_place.mk flow/bittern_mc.sdc flow/cts_setup.tcl flow/cts_repair.tcl flow/export.tcl
 
 $(STAMPS)/cts: FORCE | $(PLACE_DEF)
 	$(call stamp,$(CTS_INPUTS),$(LAYOUT_VERSION))
@@ -122,10 +123,117 @@ $(STAMPS)/cts: FORCE | $(PLACE_DEF)
 $(CTS_DEF): $(STAMPS)/cts
 	rm -rf $(BUILD)/cts
 	$(ORFS) do-cts > $(BUILD)/cts.log 2>&1 || { tail -30 $(BUILD)/cts.log; exit 1; }
-	$(call EXPORT,4_cts,$(BUILD)/cts,TREE=1)
+	$(call EXPORT,4_cts,$(BUILD)/cts,TREE=1 SDC_FILE=$(abspath flow/bittern_mc.sdc))
 	@cat $(BUILD)/cts/timing.txt
 
 cts: $(CTS_DEF)
+
+ROUTE_DEF := $(BUILD)/route/bittern_mc.def
+ROUTE_INPUTS := $(CTS_DEF) flow/config.mk flow/post_place.mk flow/grt_setup.tcl flow/export.tcl
+
+$(STAMPS)/route: FORCE | $(CTS_DEF)
+	$(call stamp,$(ROUTE_INPUTS),$(LAYOUT_VERSION))
+
+# Global route stops on overflow, so detailed routing starts only without it.
+$(ROUTE_DEF): $(STAMPS)/route
+	rm -rf $(BUILD)/route $(ORFS_WORK)/reports/asap7/bittern_mc/base/congestion*.rpt
+	$(ORFS) do-5_1_grt > $(BUILD)/grt.log 2>&1 || { tail -30 $(BUILD)/grt.log; exit 1; }
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/route.log 2>&1 || { tail -30 $(BUILD)/route.log; exit 1; }
+	$(call EXPORT,5_route,$(BUILD)/route,TREE=1 ROUTED=1 SDC_FILE=$(abspath flow/bittern_mc.sdc))
+	$(PYTHON) flow/route_summary.py $(ORFS_WORK)/logs/asap7/bittern_mc/base $(ORFS_WORK)/reports/asap7/bittern_mc/base \
+	  > $(BUILD)/route/route_summary.txt
+	@cat $(BUILD)/route/timing.txt $(BUILD)/route/route_summary.txt
+
+route: $(ROUTE_DEF)
+
+FINAL_DIR := $(BUILD)/final
+FINAL_DEF := $(FINAL_DIR)/bittern_mc.def
+
+$(STAMPS)/final: FORCE | $(ROUTE_DEF)
+	$(call stamp,$(ROUTE_DEF) flow/config.mk flow/post_place.mk flow/final_setup.tcl,$(LAYOUT_VERSION))
+
+$(FINAL_DEF): $(STAMPS)/final
+	rm -rf $(FINAL_DIR)
+	mkdir -p $(FINAL_DIR)
+	$(ORFS) do-finish do-gds > $(BUILD)/final.log 2>&1 || { tail -30 $(BUILD)/final.log; exit 1; }
+	cp $(ORFS_RESULTS)/6_final.odb $(FINAL_DIR)/bittern_mc.odb
+	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_DIR)/bittern_mc.sdc
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/bittern_mc.v
+	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_DIR)/bittern_mc.gds
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DEF)
+
+final: $(FINAL_DEF)
+
+# ECO
+# The routed layout is timed as sign-off times it, and what still fails is
+# mended in place. A clean layout passes through unchanged. A changed one is
+# reported and streamed again as the eco variant of the ORFS run.
+ECO_DIR := $(BUILD)/eco
+ECO_DEF := $(ECO_DIR)/bittern_mc.def
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/bittern_mc/eco
+
+$(STAMPS)/eco: FORCE | $(FINAL_DEF)
+	$(call stamp,$(FINAL_DEF) flow/bittern_mc.sdc flow/eco.tcl flow/timing_setup.tcl,$(LAYOUT_VERSION))
+
+$(ECO_DEF): $(STAMPS)/eco
+	rm -rf $(ECO_DIR) $(ECO_RESULTS)
+	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
+	cp $(FINAL_DIR)/bittern_mc.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	ODB_FILE=$(abspath $(FINAL_DIR)/bittern_mc.odb) SDC_FILE=$(abspath flow/bittern_mc.sdc) \
+	  ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb OUT=$(abspath $(ECO_DIR)) \
+	  DONT_USE_CELLS="$$($(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
+	  FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
+	  $(LAYOUT_CMD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -30 $(BUILD)/eco.log; exit 1; }
+	@cat $(ECO_DIR)/eco.txt
+	if grep -q "^changed 1" $(ECO_DIR)/eco.txt; then \
+	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds > $(BUILD)/eco_final.log 2>&1 || { tail -30 $(BUILD)/eco_final.log; exit 1; }; \
+	  for kind in odb sdc v gds def; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_DIR)/bittern_mc.$$kind; done; \
+	else \
+	  for kind in odb sdc v gds def; do cp $(FINAL_DIR)/bittern_mc.$$kind $(ECO_DIR)/bittern_mc.$$kind; done; \
+	fi
+
+eco: $(ECO_DEF)
+
+# REPORTS
+# Our own reports time the final layout once for each mode and corner, two
+# sessions at a time, and the checks read them.
+REPORTS := $(BUILD)/reports
+REPORT_SCENES := func_slow func_fast shift_slow shift_fast
+
+$(REPORTS)/%/summary.tsv: $(ECO_DEF) flow/bittern_mc.sdc flow/timing_report.tcl flow/timing_setup.tcl
+	@mkdir -p $(REPORTS)
+	ODB_FILE=$(abspath $(ECO_DIR)/bittern_mc.odb) SDC_FILE=$(abspath flow/bittern_mc.sdc) \
+	  MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) OUT=$(abspath $(REPORTS)/$*) \
+	  $(LAYOUT_CMD) flow/timing_report.tcl > $(REPORTS)/$*.log 2>&1 || { tail -20 $(REPORTS)/$*.log; exit 1; }
+
+report-timing: $(foreach scene,$(REPORT_SCENES),$(REPORTS)/$(scene)/summary.tsv)
+
+reports:
+	$(MAKE) -j2 report-timing THREADS=4
+	status=0; \
+	$(PYTHON) flow/check_stages.py $(REPORTS)/func_slow/endpoints.tsv --out $(REPORTS)/stages.txt || status=1; \
+	$(PYTHON) flow/check_clones.py $(REPORTS)/func_slow/fanout.tsv --out $(REPORTS)/clones.txt || status=1; \
+	$(PYTHON) flow/check_slvt.py $(ECO_DIR)/bittern_mc.v --out $(REPORTS)/slvt.txt || status=1; \
+	$(PYTHON) flow/check_utilization.py $(ECO_DEF) $(OUTLINE) --out $(REPORTS)/utilization.txt || status=1; \
+	$(PYTHON) flow/check_clocks.py $(addprefix $(REPORTS)/,$(REPORT_SCENES)) --sdc flow/bittern_mc.sdc \
+	  --out $(REPORTS)/clocks.txt || status=1; \
+	exit $$status
+
+# Damaged copies of the reports, the netlist and the layout must fail every check.
+reports-test:
+	$(PYTHON) flow/test_checks.py $(REPORTS) $(ECO_DIR) $(OUTLINE) flow/bittern_mc.sdc
+
+check-route: $(ROUTE_DEF)
+	$(PYTHON) flow/check_route.py $(BUILD)/route/timing.txt $(BUILD)/route/route_summary.txt signoff/pending
+
+# Router violations that no pending row lists must fail the check.
+check-route-test: $(ROUTE_DEF)
+	mkdir -p $(BUILD)/check_route_test
+	sed 's/^drt_violations .*/drt_violations 3/' $(BUILD)/route/route_summary.txt > $(BUILD)/check_route_test/route_summary.txt
+	grep -v '^bittern_mc:routing' signoff/pending > $(BUILD)/check_route_test/pending || true
+	if $(PYTHON) flow/check_route.py $(BUILD)/route/timing.txt $(BUILD)/check_route_test/route_summary.txt \
+	  $(BUILD)/check_route_test/pending; then echo "check-route-test: the damaged summary passed"; exit 1; fi
+	@echo "check-route-test: the damaged summary fails as it should"
 
 # VIEWS
 VIEWS := $(BUILD)/views
@@ -133,7 +241,27 @@ $(VIEWS)/%.png: $(BUILD)/%/bittern_mc.def flow/views.tcl
 	@mkdir -p $(VIEWS)
 	DEF_FILE=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/views.tcl > $(VIEWS)/$*.log 2>&1
 
-views: $(VIEWS)/floorplan.png $(VIEWS)/place.png
+# HAND-OFF
+# The timing views come from an SDC without set_driving_cell, because a model
+# would count the port driver into every arc of the block.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_RUN = ODB_FILE=$(abspath $(ECO_DIR)/bittern_mc.odb) SDC_FILE=$(abspath $(HANDOFF)/constraints.sdc) OUT=$(abspath $(HANDOFF))
+
+$(HANDOFF)/bittern_mc.gds: $(ECO_DEF) flow/bittern_mc.sdc flow/handoff.tcl flow/timing_setup.tcl
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' flow/bittern_mc.sdc > $(HANDOFF)/constraints.sdc
+	$(HANDOFF_RUN) VIEW=abstract $(LAYOUT_CMD) flow/handoff.tcl > $(HANDOFF)/abstract.log 2>&1 || { tail -20 $(HANDOFF)/abstract.log; exit 1; }
+	for corner in slow fast; do \
+	  $(HANDOFF_RUN) VIEW=timing CORNER=$$corner $(LAYOUT_CMD) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
+	done
+	cp $(ECO_DIR)/bittern_mc.gds $@
+
+doc/bittern_mc_layout.png: $(ECO_DEF) flow/views.tcl
+	@mkdir -p $(VIEWS)
+	DEF_FILE=$< IMAGE=$@ WIDTH=400 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/views.tcl > $(VIEWS)/layout.log 2>&1
+
+views: $(VIEWS)/floorplan.png $(VIEWS)/place.png doc/bittern_mc_layout.png $(HANDOFF)/bittern_mc.gds
 
 # CHECKS
 check-place: $(PLACE_DEF)
@@ -168,8 +296,9 @@ equiv: $(PLACE_DEF)
 	$(call EQUIV_CMD,$(EQUIV_DIR),$(BUILD)/place/bittern_mc.v,$(SYNTH_DIR)/stages,$(RTL_FILES))
 
 # SIGN-OFF
-signoff:
+signoff: $(ECO_DEF)
 	signoff run signoff/bittern_mc.toml
+	$(MAKE) reports
 
 signoff-early: $(PLACE_DEF)
 	signoff run signoff/bittern_mc.toml --early $(PLACE_DEF)
@@ -177,7 +306,7 @@ signoff-early: $(PLACE_DEF)
 # Fragments add their own tests to CI_EXTRA.
 ci:
 	signoff validate signoff/bittern_mc.toml
-	signoff run signoff/bittern_mc.toml --only lock,design,bench,mutants -j 12
+	signoff run signoff/bittern_mc.toml --only lock,design,bench,mutants,coverage -j 12
 	$(MAKE) place
 	$(MAKE) check-place
 	$(MAKE) check-place-test
@@ -185,6 +314,8 @@ ci:
 	$(MAKE) check-floorplan-test
 	$(MAKE) equiv
 	$(MAKE) signoff-early
+	$(MAKE) check-route
+	$(MAKE) check-route-test
 	$(if $(strip $(CI_EXTRA)),$(MAKE) $(CI_EXTRA))
 
 clean:

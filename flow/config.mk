@@ -41,3 +41,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE, ROUTING AND FINISH
+# Kept apart, so that a change after placement does not place the design again.
+include $(dir $(DESIGN_CONFIG))post_place.mk

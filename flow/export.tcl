@@ -17,6 +17,10 @@ foreach corner {slow fast} process {SS FF} {
 }
 
 read_db $::env(ODB_FILE)
+# Behind the clock tree the port budgets count from its mean arrival.
+if {[info exists ::env(TREE)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
@@ -25,7 +29,24 @@ write_def $out/bittern_mc.def
 write_verilog $out/bittern_mc.v
 
 # TIMING
-estimate_parasitics -placement
+# A routed layout is extracted, and the timer takes the extraction through a
+# SPEF.
+if {[info exists ::env(TREE)]} {
+  set_propagated_clock [all_clocks]
+}
+# The SDC is read once more on the wires, so that the mean arrival counts
+# them, and the SPEF after it again, because a load set later is timed wrongly
+# until then.
+if {[info exists ::env(ROUTED)]} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/bittern_mc.spef
+  read_spef $out/bittern_mc.spef
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  read_spef $out/bittern_mc.spef
+} else {
+  estimate_parasitics -placement
+}
 set report [open $out/timing.txt w]
 puts $report "setup_wns_ps [format %.1f [worst_slack -max -scene slow]]"
 puts $report "setup_tns_ps [format %.1f [total_negative_slack -max -scene slow]]"

@@ -6,4 +6,5 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(DEF_FILE)
 
 # The supply grid covers the cells, so it is left out of the picture.
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1200}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

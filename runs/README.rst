@@ -8,7 +8,9 @@ and the 22 ps setup uncertainty in, on wires estimated from the placement.
 Hold is at the fast corner before any clock tree, so it only shows that the
 paths are timed. Cells count buffers and exclude taps; utilization is that of
 the placed design, macros included. Overflow and DRC counts come once the
-design is routed.
+design is routed. From r04 on, slack and hold are sign-off's, on extracted
+wires with the clock tree, hold at the fast corner, and DRC counts the
+router's and the deck's markers.
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +81,17 @@ design is routed.
      - 18,788
      - 68%
      - 109,137
+   * - r04 (routed, sign-off)
+     - a74f58ecbe93
+     - GDS
+     - +30.8
+     - 0.0
+     - +2.6
+     - 0
+     - 0
+     - 20,670
+     - 70%
+     - 128,103
 
 Records:
 
@@ -89,3 +102,6 @@ Records:
 * ``r03_current_rtl.rst``: the whole CI flow on the current RTL, the barred
   cells and the price of period in the setup repair, and the crossing that
   synthesis breaks in the reset bypass.
+* ``r04_first_route.rst``: the clock tree built against the port budgets, the
+  SRAM branch, the setup margin that the stage spread needs, routing without
+  overflow, and the first whole sign-off run.

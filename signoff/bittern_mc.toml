@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/bittern_mc.v"
-def = "build/flow/place/bittern_mc.def"
-gds = "build/flow/final/bittern_mc.gds"
+def = "build/flow/eco/bittern_mc.def"
+gds = "build/flow/eco/bittern_mc.gds"
 
 [[macro]]
 name = "fakeram_256x128"

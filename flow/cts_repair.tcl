@@ -1,0 +1,85 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# CONSTRAINTS
+# Port budgets count from the mean arrival of the tree, so the SDC is read
+# again now that a tree stands.
+set ::clock_tree_built 1
+source $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TREE AGAIN
+# The first tree saw port budgets from the clock source, and left the clock
+# gates of the tile decompressor about 140 ps ahead of their registers, too
+# early for the axi_rvalid enables. Built again against the real budgets, the
+# gates are copied next to their registers. ICG cells are barred from new use
+# by the platform, so the bar is lifted for the copies alone.
+unset_dont_use [get_lib_cells */ICG*]
+clock_tree_synthesis {*}$::env(CTS_ARGS) -useful_skew 120 -clone_clock_gates
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# SRAM BRANCH
+# A buffer on the clock port's net starts the SRAM branch, so the SRAMs are
+# clocked ahead of the registers that write them and their input hold needs
+# little or no padding.
+set clock_port [$block findBTerm clk]
+set sram_net [odb::dbNet_create $block clk_sram]
+$sram_net setSigType CLOCK
+set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clk_sram_root]
+[$root findITerm A] connect [$clock_port getNet]
+[$root findITerm Y] connect $sram_net
+foreach name $::sram_clock_pins {
+  [[$block findInst $name] findITerm clk] connect $sram_net
+}
+set pin_box [$clock_port getBBox]
+$root setLocation [expr {[$pin_box xMax] + 2 * $dbu}] [$pin_box yMin]
+$root setPlacementStatus PLACED
+global_connect
+detailed_placement
+clock_tree_synthesis -clk_nets clk_sram -max_sink_slew 60
+
+# REGISTER TREE DELAY
+# The SRAM view asks for 50 ps of hold at every input. Two buffers between the
+# clock port and the register tree keep the SRAM branch that much further
+# ahead, so that an SRAM input needs at most one hold cell.
+set tree_loads {}
+foreach iterm [[$clock_port getNet] getITerms] {
+  if {[$iterm getIoType] eq "INPUT" && [$iterm getInst] ne $root} { lappend tree_loads $iterm }
+}
+set net [$clock_port getNet]
+foreach step {0 1} {
+  set delay [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clk_registers_delay$step]
+  [$delay findITerm A] connect $net
+  set net [odb::dbNet_create $block clk_registers$step]
+  $net setSigType CLOCK
+  [$delay findITerm Y] connect $net
+  $delay setLocation [expr {[$pin_box xMax] + (4 + 2 * $step) * $dbu}] [$pin_box yMin]
+  $delay setPlacementStatus PLACED
+}
+foreach iterm $tree_loads {
+  $iterm disconnect
+  $iterm connect $net
+}
+global_connect
+detailed_placement
+set_propagated_clock [all_clocks]
+
+# TIMING REPAIR
+set_dont_use $::env(DONT_USE_CELLS)
+set_opt_config -area_per_period 10 -copy_registers off
+estimate_parasitics -placement
+repair_timing_helper
+
+# SLACK SPREAD
+# Paths far ahead of the clock give their spare slack back as smaller and
+# slower cells, so that the filter pipeline stages end close together.
+repair_timing -recover_power 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_connect
+estimate_parasitics -placement
+puts "cts_repair: setup WNS [format %.1f [worst_slack -max -scene slow]] ps, hold WNS [format %.1f [worst_slack -min -scene fast]] ps"

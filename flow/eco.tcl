@@ -1,0 +1,66 @@
+source [file join [file dirname [info script]] timing_setup.tcl]
+set out $::env(OUT)
+
+proc violations {} {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+  llength [regexp -all -inline -line {VIOLATED} $text]
+}
+
+proc summary {label} {
+  set setup [worst_slack -max -scene slow]
+  set hold [worst_slack -min -scene fast]
+  set electrical [violations]
+  puts "eco: $label setup WNS [format %.1f $setup] ps, hold WNS [format %.1f $hold] ps, $electrical electrical violations"
+  list $setup $hold $electrical
+}
+
+# FINDINGS
+lassign [summary before] setup hold electrical
+report_checks -path_delay max -scene slow -group_path_count 10 > $out/setup_before.txt
+report_checks -path_delay min -scene fast -group_path_count 10 > $out/hold_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_before.txt
+set report [open $out/eco.txt w]
+puts $report "before_setup_wns_ps [format %.1f $setup]"
+puts $report "before_hold_wns_ps [format %.1f $hold]"
+puts $report "before_electrical $electrical"
+
+if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+  puts $report "changed 0"
+  close $report
+  puts "eco: nothing to mend"
+  exit 0
+}
+
+# REPAIR
+# Fillers come out so that new cells find room, and every net whose pins
+# change is routed again, globally first.
+set_dont_use $::env(DONT_USE_CELLS)
+set_opt_config -area_per_period 10 -copy_registers off
+remove_fillers
+global_route -start_incremental
+if {$electrical} {
+  repair_design
+}
+if {$setup < 0} {
+  repair_timing -setup -setup_margin 2
+}
+if {[worst_slack -min -scene fast] < 0} {
+  repair_timing -hold -hold_margin 2
+}
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(ECO_ODB)
+
+# RESULT
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco.spef
+read_spef $out/eco.spef
+lassign [summary after] setup hold electrical
+puts $report "after_setup_wns_ps [format %.1f $setup]"
+puts $report "after_hold_wns_ps [format %.1f $hold]"
+puts $report "after_electrical $electrical"
+puts $report "changed 1"
+close $report

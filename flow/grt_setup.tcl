@@ -1,0 +1,8 @@
+# The repairs at global route keep the price and the register rule of placement.
+set_opt_config -area_per_period 10 -copy_registers off
+
+# The platform takes a quarter of every layer's tracks away. With that, a few
+# gcell edges at the mouths of the SRAM channels stay one or two tracks over,
+# while under 30% of all tracks are used. A tenth less leaves no overflow, and
+# the detailed router still has room there.
+set_global_routing_layer_adjustment M2-M7 0.15

@@ -506,3 +506,14 @@ the cells take about 18,500 um2, so the 66% outline is a core of about 197
 by 315 um, 13 um wider and 21 um taller than the first estimate, with a
 logic band of about 147 um between the SRAM tiers. The outline follows the
 netlist until RTL freeze and is fixed from then on.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section (RTL files hashed
+``a74f58ecbe93`` in the order of ``design.json``). Its netlist has 107,727
+synthesized cells with 27,238 flops and 175 clock gates. The outline that
+66% starting utilization at height to width 1.6:1 gives is fixed in
+``flow/outline.mk``: die 201.31 by 319.68 um, core 196.99 by 315.36 um,
+2.16 um inside the die on every side. After freeze an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.

@@ -299,6 +299,8 @@ equiv: $(PLACE_DEF)
 signoff: $(ECO_DEF)
 	signoff run signoff/bittern_mc.toml
 	$(MAKE) reports
+	$(MAKE) xcheck xcheck-netlist scan-sim NETLIST=$(ECO_DIR)/bittern_mc.v
+	$(MAKE) views
 
 signoff-early: $(PLACE_DEF)
 	signoff run signoff/bittern_mc.toml --early $(PLACE_DEF)

@@ -450,7 +450,7 @@ until the first burst (cycle 1501) and ``pred_last`` and ``pred_strb`` until
 the first beat (cycle 1552). The synthesized and placed netlists showed the
 same. They drive control outputs of the ports, so the RTL now resets these
 13 flops, and the run prints ``XCHECK PASS`` at ``clk`` cycle 2996 in under a
-second. After that change the run also passes on the routed netlist of the signed-off layout (``make xcheck-netlist`` with ``NETLIST=build/flow/eco/bittern_mc.v``).
+second. After that change the run also passes on the routed netlist of layout run r04 (``make xcheck-netlist`` with ``NETLIST=build/flow/eco/bittern_mc.v``).
 
 We saw the check fail on purpose as well. Without the reset of
 ``apb_pslverr``, the run reports ``apb_pslverr unknown after reset`` at

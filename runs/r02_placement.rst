@@ -16,13 +16,9 @@ Its placement alone still missed by 76.8 ps, on a single path from the tile
 decompressor to the AXI master, but the failing registers fell from 24 to 14
 and TNS from -832 ps to -538 ps. ``flow/place_repair.tcl`` now runs
 ``repair_timing -setup`` after detailed placement, with register copies off
-so that the netlist still pairs with the RTL register by register:
-
-::
-
-    [INFO RSZ-0094] Found 44 endpoints with setup violations.
-        final |       0 |   37936 |       11 |      0 |    70 |    -0.9% |   33.250 |        0.0 |      0 | u_window_seq.b0_row_q\[13\]$_DFF_P_/D
-    [INFO RSZ-9903] Rebuilt 985 cones of logic
+so that the netlist still pairs with the RTL register by register. It found
+44 endpoints with setup violations, rebuilt 985 cones of logic, and ended at
++33.25 ps (the repair's log lines are among the excerpts in tools/).
 
 .. list-table::
    :header-rows: 1

@@ -16,10 +16,9 @@ The first tree was built before the port budgets could follow it, so the
 tree builder saw the inputs at their budgets from the clock source. It left
 the clock gates of the tile decompressor about 145 ps ahead of their
 registers, and the enables from ``axi_rvalid`` missed setup at the gates by
-50 ps after repair::
-
-    [WARNING CTS-0927] clk reaches a clock gate or divider 145.2 ps before its last register.
-    The worst path runs from axi_rvalid to u_tile_dec.g_beat\[2\].g_entry\[2\].u_gate.u_icg/ENA, with slack -49.836.
+50 ps after repair: the worst path ran from ``axi_rvalid`` to the enable of
+``u_tile_dec.g_beat[2].g_entry[2].u_gate.u_icg`` with -49.8 ps. The tree
+builder's warning on the early gates is among the log excerpts in tools/.
 
 ``flow/cts_repair.tcl`` now reads the SDC again with the tree in place and
 builds the tree a second time against those budgets, with clock gate copies

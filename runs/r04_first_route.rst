@@ -189,3 +189,12 @@ Not checked
   build, not from an empty build folder.
 * Hold at the fast corner is 2.6 ps, on the AXI data inputs whose budget
   starts at the mean clock arrival.
+
+Second whole run
+----------------
+
+With the stale pending rows removed, a second whole run on the same layout
+(``signoff run signoff/bittern_mc.toml -j 5``, started at 02:10, 62 minutes)
+ended with::
+
+    SIGNOFF PASS bittern_mc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

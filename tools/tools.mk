@@ -8,6 +8,7 @@ SYNTH_CMD = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2)
 LAYOUT_EXE := $(shell command -v laypnr)
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
 LAYOUT_CMD = $(LAYOUT_EXE) -threads $(THREADS) -exit
+LAYOUT_CMD_AT = $(LAYOUT_EXE) -threads $(1) -exit
 
 # EQUIVALENCE
 # eqcheck proves the last netlist against the RTL (tools/eqcheck.sh), with

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 170000
+cells = 108000
 
 [limits]
 ir_drop_pct = 3.0
@@ -76,3 +76,8 @@ load_ff = 2.0
 [[goal]]
 figure = "bench_samples_per_kcycle"
 min = 2200
+
+[[goal]]
+figure = "die_area_um2"
+min = 64355
+max = 64356

@@ -17,6 +17,7 @@ RTL_FILES := rtl/bmc_pkg.sv $(filter-out rtl/bmc_pkg.sv,$(sort $(wildcard rtl/*.
 endif
 
 include tools/tools.mk
+include tools/layout.mk
 -include tb/sim.mk
 -include model/cases.mk
 -include model/coef.mk
@@ -33,6 +34,10 @@ all: place views
 # STAMPS
 # A stamp holds the hash of a stage's inputs and changes only when their
 # content does, so a stage is redone for changed content and not for dates.
+# The thread count is an input too, because the placer and the router may
+# order their work by it.
+RUN_SETTINGS = $(LAYOUT_VERSION) threads $(THREADS)
+LAYOUT_TOOL_FILES := tools/layout.mk tools/failing_paths.tcl
 define stamp
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
@@ -44,7 +49,7 @@ SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/bittern_mc.v
 
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(sort $(RTL_FILES) $(wildcard rtl/*.sv)) tools/synth.tcl tools/tools.mk flow/bittern_mc.sdc,$(RTL_FILES) $(SYNTH_VERSION))
+	$(call stamp,$(sort $(RTL_FILES) $(wildcard rtl/*.sv)) tools/synth.tcl tools/tools.mk flow/bittern_mc.sdc,$(RTL_FILES) $(SYNTH_VERSION) threads $(THREADS))
 
 $(NETLIST): $(STAMPS)/synth
 	rm -rf $(SYNTH_DIR)
@@ -86,10 +91,12 @@ FLOORPLAN_INPUTS := $(NETLIST) $(wildcard flow/outline.mk) flow/bittern_mc.sdc f
                     flow/dont_use.tcl flow/taps.tcl flow/grid.tcl flow/scan_swap.tcl flow/export.tcl
 
 $(STAMPS)/floorplan: FORCE | $(NETLIST)
-	$(call stamp,$(FLOORPLAN_INPUTS),$(LAYOUT_VERSION))
+	$(call stamp,$(FLOORPLAN_INPUTS) $(LAYOUT_TOOL_FILES),$(RUN_SETTINGS))
 
+# The floorplan starts a new ORFS work folder, so every later stage is redone
+# on it rather than left on results that are gone.
 $(FLOORPLAN_DEF): $(STAMPS)/floorplan
-	rm -rf $(ORFS_WORK) $(BUILD)/floorplan
+	rm -rf $(ORFS_WORK) $(BUILD)/floorplan $(addprefix $(STAMPS)/,place cts route final eco)
 	mkdir -p $(ORFS_RESULTS)
 	$(PYTHON) flow/outline.py $(NETLIST) $(BUILD)/outline.mk
 	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
@@ -100,10 +107,10 @@ $(FLOORPLAN_DEF): $(STAMPS)/floorplan
 floorplan: $(FLOORPLAN_DEF)
 
 PLACE_DEF := $(BUILD)/place/bittern_mc.def
-PLACE_INPUTS := $(FLOORPLAN_DEF) flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/place_repair.tcl flow/export.tcl
+PLACE_INPUTS := $(FLOORPLAN_DEF) flow/config.mk flow/bittern_mc.sdc flow/scan_stitch.tcl flow/pins.tcl flow/place_repair.tcl flow/export.tcl
 
 $(STAMPS)/place: FORCE | $(FLOORPLAN_DEF)
-	$(call stamp,$(PLACE_INPUTS),$(LAYOUT_VERSION))
+	$(call stamp,$(PLACE_INPUTS) $(LAYOUT_TOOL_FILES),$(RUN_SETTINGS))
 
 $(PLACE_DEF): $(STAMPS)/place
 	rm -rf $(BUILD)/place
@@ -118,7 +125,7 @@ CTS_DEF := $(BUILD)/cts/bittern_mc.def
 CTS_INPUTS := $(PLACE_DEF) flow/config.mk flow/post_place.mk flow/bittern_mc.sdc flow/cts_setup.tcl flow/cts_repair.tcl flow/export.tcl
 
 $(STAMPS)/cts: FORCE | $(PLACE_DEF)
-	$(call stamp,$(CTS_INPUTS),$(LAYOUT_VERSION))
+	$(call stamp,$(CTS_INPUTS) $(LAYOUT_TOOL_FILES),$(RUN_SETTINGS))
 
 $(CTS_DEF): $(STAMPS)/cts
 	rm -rf $(BUILD)/cts
@@ -129,15 +136,16 @@ $(CTS_DEF): $(STAMPS)/cts
 cts: $(CTS_DEF)
 
 ROUTE_DEF := $(BUILD)/route/bittern_mc.def
-ROUTE_INPUTS := $(CTS_DEF) flow/config.mk flow/post_place.mk flow/grt_setup.tcl flow/export.tcl
+ROUTE_INPUTS := $(CTS_DEF) flow/config.mk flow/post_place.mk flow/bittern_mc.sdc flow/grt_setup.tcl flow/export.tcl
 
 $(STAMPS)/route: FORCE | $(CTS_DEF)
-	$(call stamp,$(ROUTE_INPUTS),$(LAYOUT_VERSION))
+	$(call stamp,$(ROUTE_INPUTS) $(LAYOUT_TOOL_FILES),$(RUN_SETTINGS))
 
 # Global route stops on overflow, so detailed routing starts only without it.
 $(ROUTE_DEF): $(STAMPS)/route
-	rm -rf $(BUILD)/route $(ORFS_WORK)/reports/asap7/bittern_mc/base/congestion*.rpt
+	rm -rf $(BUILD)/grt $(BUILD)/route $(ORFS_WORK)/reports/asap7/bittern_mc/base/congestion*.rpt
 	$(ORFS) do-5_1_grt > $(BUILD)/grt.log 2>&1 || { tail -30 $(BUILD)/grt.log; exit 1; }
+	$(call EXPORT,5_1_grt,$(BUILD)/grt,TREE=1 SDC_FILE=$(abspath flow/bittern_mc.sdc))
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/route.log 2>&1 || { tail -30 $(BUILD)/route.log; exit 1; }
 	$(call EXPORT,5_route,$(BUILD)/route,TREE=1 ROUTED=1 SDC_FILE=$(abspath flow/bittern_mc.sdc))
 	$(PYTHON) flow/route_summary.py $(ORFS_WORK)/logs/asap7/bittern_mc/base $(ORFS_WORK)/reports/asap7/bittern_mc/base \
@@ -150,7 +158,7 @@ FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/bittern_mc.def
 
 $(STAMPS)/final: FORCE | $(ROUTE_DEF)
-	$(call stamp,$(ROUTE_DEF) flow/config.mk flow/post_place.mk flow/final_setup.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(ROUTE_DEF) flow/config.mk flow/post_place.mk flow/bittern_mc.sdc flow/final_setup.tcl $(LAYOUT_TOOL_FILES),$(RUN_SETTINGS))
 
 $(FINAL_DEF): $(STAMPS)/final
 	rm -rf $(FINAL_DIR)
@@ -173,12 +181,13 @@ ECO_DEF := $(ECO_DIR)/bittern_mc.def
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/bittern_mc/eco
 
 $(STAMPS)/eco: FORCE | $(FINAL_DEF)
-	$(call stamp,$(FINAL_DEF) flow/bittern_mc.sdc flow/eco.tcl flow/timing_setup.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(FINAL_DEF) flow/bittern_mc.sdc flow/eco.tcl flow/timing_setup.tcl flow/final_setup.tcl $(LAYOUT_TOOL_FILES),$(RUN_SETTINGS))
 
 $(ECO_DEF): $(STAMPS)/eco
 	rm -rf $(ECO_DIR) $(ECO_RESULTS)
 	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
 	cp $(FINAL_DIR)/bittern_mc.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FINAL_DIR)/bittern_mc.sdc $(ECO_RESULTS)/6_final.sdc
 	ODB_FILE=$(abspath $(FINAL_DIR)/bittern_mc.odb) SDC_FILE=$(abspath flow/bittern_mc.sdc) \
 	  ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb OUT=$(abspath $(ECO_DIR)) \
 	  DONT_USE_CELLS="$$($(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
@@ -199,17 +208,18 @@ eco: $(ECO_DEF)
 # sessions at a time, and the checks read them.
 REPORTS := $(BUILD)/reports
 REPORT_SCENES := func_slow func_fast shift_slow shift_fast
+REPORT_THREADS := 4
 
 $(REPORTS)/%/summary.tsv: $(ECO_DEF) flow/bittern_mc.sdc flow/timing_report.tcl flow/timing_setup.tcl
 	@mkdir -p $(REPORTS)
 	ODB_FILE=$(abspath $(ECO_DIR)/bittern_mc.odb) SDC_FILE=$(abspath flow/bittern_mc.sdc) \
 	  MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) OUT=$(abspath $(REPORTS)/$*) \
-	  $(LAYOUT_CMD) flow/timing_report.tcl > $(REPORTS)/$*.log 2>&1 || { tail -20 $(REPORTS)/$*.log; exit 1; }
+	  $(call LAYOUT_CMD_AT,$(REPORT_THREADS)) flow/timing_report.tcl > $(REPORTS)/$*.log 2>&1 || { tail -20 $(REPORTS)/$*.log; exit 1; }
 
 report-timing: $(foreach scene,$(REPORT_SCENES),$(REPORTS)/$(scene)/summary.tsv)
 
 reports:
-	$(MAKE) -j2 report-timing THREADS=4
+	$(MAKE) -j2 report-timing
 	status=0; \
 	$(PYTHON) flow/check_stages.py $(REPORTS)/func_slow/endpoints.tsv --out $(REPORTS)/stages.txt || status=1; \
 	$(PYTHON) flow/check_clones.py $(REPORTS)/func_slow/fanout.tsv --out $(REPORTS)/clones.txt || status=1; \
@@ -291,9 +301,10 @@ check-floorplan: $(PLACE_DEF)
 check-floorplan-test: $(PLACE_DEF)
 	$(PYTHON) flow/test_check_floorplan.py $(PLACE_DEF)
 
+# CI proves the routed netlist, the last that its flow builds.
 EQUIV_DIR := $(BUILD)/equiv
-equiv: $(PLACE_DEF)
-	$(call EQUIV_CMD,$(EQUIV_DIR),$(BUILD)/place/bittern_mc.v,$(SYNTH_DIR)/stages,$(RTL_FILES))
+equiv: $(ROUTE_DEF)
+	$(call EQUIV_CMD,$(EQUIV_DIR),$(BUILD)/route/bittern_mc.v,$(SYNTH_DIR)/stages,$(RTL_FILES))
 
 # SIGN-OFF
 signoff: $(ECO_DEF)
@@ -314,10 +325,10 @@ ci:
 	$(MAKE) check-place-test
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-test
-	$(MAKE) equiv
 	$(MAKE) signoff-early
 	$(MAKE) check-route
 	$(MAKE) check-route-test
+	$(MAKE) equiv
 	$(if $(strip $(CI_EXTRA)),$(MAKE) $(CI_EXTRA))
 
 clean:

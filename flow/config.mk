@@ -39,9 +39,17 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# REPAIR
+# The floorplan's timing repair reads the margins too, so they are settings of
+# every stage. Setup repair keeps 60 ps in hand. With 10 ps, stage s08 of the
+# lanes ended 95 ps behind stage s11 after routing, where 80 ps are allowed.
+export SETUP_SLACK_MARGIN = 60
+export HOLD_SLACK_MARGIN = 2
+
 # REPORTS
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE, ROUTING AND FINISH
-# Kept apart, so that a change after placement does not place the design again.
+# Kept apart, so that a change after placement does not place the design
+# again. No stage before the tree reads these settings.
 include $(dir $(DESIGN_CONFIG))post_place.mk

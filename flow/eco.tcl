@@ -35,7 +35,7 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
 # Fillers come out so that new cells find room, and every net whose pins
 # change is routed again, globally first.
 set_dont_use $::env(DONT_USE_CELLS)
-set_opt_config -area_per_period 10 -copy_registers off
+set_opt_config {*}$::env(REPAIR_CONFIG)
 remove_fillers
 global_route -start_incremental
 if {$electrical} {

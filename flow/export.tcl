@@ -54,5 +54,5 @@ puts $report "hold_wns_ps [format %.1f [worst_slack -min -scene fast]]"
 close $report
 report_checks -path_delay max -scene slow -group_path_count 30 -fields {fanout capacitance slew} > $out/setup_paths.txt
 report_checks -path_delay min -scene fast -group_path_count 10 > $out/hold_paths.txt
-report_failing_paths -format tsv -scene slow -file $out/failing.tsv
+source $::env(FAILING_PATHS_TCL)
 report_design_area > $out/area.txt

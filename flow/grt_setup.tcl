@@ -1,5 +1,5 @@
 # The repairs at global route keep the price and the register rule of placement.
-set_opt_config -area_per_period 10 -copy_registers off
+set_opt_config {*}$::env(REPAIR_CONFIG)
 
 # The platform takes a quarter of every layer's tracks away. With that, a few
 # gcell edges at the mouths of the SRAM channels stay one or two tracks over,

@@ -4,9 +4,9 @@
 set_dont_use $::env(DONT_USE_CELLS)
 # Area is cheap here (the band is at about 45%), so the repair may spend ten
 # times more of it per ps than by default.
-set_opt_config -area_per_period 10
+set_opt_config {*}$::env(PLACE_REPAIR_CONFIG)
 estimate_parasitics -placement
-repair_timing -setup -copy_registers off -verbose
+repair_timing -setup {*}$::env(PLACE_REPAIR_ARGS) -verbose
 detailed_placement
 global_connect
 estimate_parasitics -placement

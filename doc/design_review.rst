@@ -5,7 +5,8 @@ The plan was reviewed against the specification's targets by working
 concrete cases through it: area and pins against the floorplan, timing
 budgets, clocks and resets, and the design's own hazards. Each finding below
 was fixed in the plan before the RTL was written, and each names the test or
-run that covers it. Findings D1 to D4 come from a second reading of the plan.
+run that covers it. Findings D1 to D5 come from a second reading of the plan.
+D5 was fixed after RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +126,15 @@ run that covers it. Findings D1 to D4 come from a second reading of the plan.
      - medium
      - Both references of each strip are delivered before the next strip.
      - ``test=basic`` and ``test=ring`` compound blocks, compared in order.
+   * - D5
+     - ``cmd_ready`` and ``pred_valid`` were gated by the raw ``rst_n``. A
+       core reset alone dropped them between ``clk`` edges while mode decode
+       and reconstruction kept running, so a receiver's flops could disagree
+       about a transfer.
+     - high
+     - Both are gated by the synchronized core reset at the root of its
+       tree together with their unit's leaf, so they fall on the edge before
+       the logic behind them enters reset and rise with the leaves. AXI and
+       APB keep the raw gate, since their peers share the reset pin.
+     - ``test=resets``: ``rst_n`` falls and rises between ``clk`` edges in
+       mid-traffic, and both signals are watched between edges.

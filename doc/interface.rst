@@ -137,9 +137,18 @@ Resets
 file only. Both are asserted asynchronously and released through a
 three-stage synchronizer in their own domain.
 
+* While the core's synchronized reset is asserted, ``cmd_ready`` and
+  ``pred_valid`` are low. They change only on rising ``clk`` edges, also when
+  ``rst_n`` falls or rises between edges. They fall on the third or fourth
+  ``clk`` edge after ``rst_n`` falls, and rise no earlier than the fourth
+  ``clk`` edge after ``rst_n`` rises. A command beat or a prediction beat
+  that meets ready and valid on an edge before the port closes is
+  transferred as usual. With ``test_mode`` high these edge counts do not
+  hold, because the synchronizer is bypassed.
 * While ``rst_n`` is low, or the core's synchronized reset is still asserted,
-  ``cmd_ready``, ``axi_arvalid``, ``axi_rready`` and ``pred_valid`` are low.
-  While ``presetn`` is low, or its synchronized reset is asserted,
+  ``axi_arvalid`` and ``axi_rready`` are low. They fall as soon as ``rst_n``
+  falls, because the AXI slave shares the pin.
+* While ``presetn`` is low, or its synchronized reset is asserted,
   ``apb_pready`` is low.
 * A core reset drops every queued command, every outstanding AXI burst and
   every prediction beat not yet transferred. The AXI slave is reset by the
@@ -160,6 +169,10 @@ three-stage synchronizer in their own domain.
   plan.
 * The first command beat after a core reset may be presented in the first
   cycle after ``rst_n`` rises. It is accepted once ``cmd_ready`` rises.
+* With ``test_mode`` high, each reset pin bypasses its synchronizer and
+  reaches the leaf registers on the next edge of its own clock. The ports
+  behind it then open at least two cycles of that clock earlier than in
+  functional mode (``cmd_ready`` on ``clk``, ``apb_pready`` on ``pclk``).
 
 Command port
 ------------

@@ -113,8 +113,8 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
 
 # ASYNCHRONOUS RESETS
 # rst_n enters the core reset synchronizer and the raw-reset gates on
-# cmd_ready, axi_arvalid, axi_rready and pred_valid at any time, so its paths
-# are bounded in length and have no hold check.
+# axi_arvalid and axi_rready at any time (and the test-mode bypass of the
+# reset root), so its paths are bounded in length and have no hold check.
 set_max_delay -ignore_clock_latency $async_bound -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # presetn enters the APB reset synchronizer and the raw-reset gate on

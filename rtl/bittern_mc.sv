@@ -72,6 +72,7 @@ module bittern_mc
   localparam int WARP_GROUP_BITS = (WARP_GROUPS > 1) ? $clog2(WARP_GROUPS) : 1;
 
   logic [CORE_LEAVES-1:0]      core_rst;
+  logic                        core_rst_early;
   logic [0:0]                  apb_rst;
 
   // CONFIGURATION AND ERRORS
@@ -226,6 +227,7 @@ module bittern_mc
     .clk       (clk),
     .reset_n   (rst_n),
     .test_mode (test_mode),
+    .rst_early (core_rst_early),
     .rst       (core_rst)
   );
 
@@ -235,15 +237,19 @@ module bittern_mc
     .clk       (pclk),
     .reset_n   (presetn),
     .test_mode (test_mode),
+    .rst_early (),
     .rst       (apb_rst)
   );
 
   // PORT GATING
-  // The raw pins close the ports at once, before the synchronized resets arrive.
-  assign cmd_ready = cmd_ready_unit & rst_n & ~core_rst[LEAF_CMD];
+  // The command and prediction ports close on the clk edge that raises the
+  // reset root, one cycle before the leaves, and open with the leaves. Their
+  // peers do not share rst_n, so they must never see a change between edges.
+  // AXI and APB peers share the reset by protocol and take the raw pins.
+  assign cmd_ready = cmd_ready_unit & ~core_rst_early & ~core_rst[LEAF_CMD];
   assign axi_arvalid = axi_arvalid_unit & rst_n & ~core_rst[LEAF_AXI];
   assign axi_rready = axi_rready_unit & rst_n & ~core_rst[LEAF_AXI];
-  assign pred_valid = pred_valid_unit & rst_n & ~core_rst[LEAF_OUT];
+  assign pred_valid = pred_valid_unit & ~core_rst_early & ~core_rst[LEAF_OUT];
   assign apb_pready = presetn & ~apb_rst[0];
 
   assign scan_out = '0;

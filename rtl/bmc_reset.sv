@@ -5,6 +5,7 @@ module bmc_reset #(
   input  logic              clk,
   input  logic              reset_n,        // raw pin, asserted asynchronously
   input  logic              test_mode,
+  output logic              rst_early,      // root, one cycle ahead of the leaves
   output logic [LEAVES-1:0] rst             // one leaf per unit, active high
 );
 
@@ -27,6 +28,8 @@ module bmc_reset #(
     .func_value (~reset_n_sync),
     .selected   (reset_root)
   );
+
+  assign rst_early = reset_root;
 
   // LEAF REGISTERS
   always_ff @(posedge clk) begin

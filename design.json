@@ -69,7 +69,9 @@
       "+test=errors",
       "+test=config",
       "+test=resets +verilator+rand+reset+2 +seed=5",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=footprints",
+      "+test=holds"
     ]
   },
   "spec": "doc/plan.rst",

@@ -4,8 +4,9 @@ BITTERN-MC testbench
 ``tb/bittern_mc_tb.sv`` checks ``bittern_mc`` at its ports against the test
 cases of the reference model. We wrote it from the interface note alone. It
 instantiates the design once as ``dut``, holds ``scan_en`` and ``scan_in``
-low, holds ``test_mode`` low outside a short phase of the ``resets`` run, and
-reaches nothing inside it. Each run reads one case from
+low, and holds ``test_mode`` low outside a short phase of the ``resets`` run.
+Its checks use the ports only, and a few signals inside it are read for
+coverage (see Coverage probes). Each run reads one case from
 ``tests/cases/<run>/`` (formats in the verification note), plays its
 stimulus, models the AXI memory, takes the prediction beats and compares
 every beat with the expected one.
@@ -40,7 +41,12 @@ Structure
        accepted beat with the next expected one
    * - reset monitors
      - both
-     - check the outputs that must be low in reset
+     - check the outputs that must be low in reset, and every change of
+       ``cmd_ready`` and ``pred_valid`` as it happens
+   * - coverage probes
+     - ``clk``
+     - count footprints, read holds, fill waits and read runs inside the
+       design
    * - watchdog
      - ``clk``
      - ends a run after 1,000,000 cycles
@@ -49,8 +55,10 @@ The bench drives every input at the falling edge of its clock and samples
 every output at a sample point 50 ps (``pclk``: 100 ps) before the rising
 edge. We moved to this scheme because Verilator resumed bench threads at a
 rising edge after the design's nonblocking updates, so a thread read
-``cmd_ready`` one cycle late and a command beat was lost. Nothing in the
-bench now shares a time step with a rising edge. The sample point assumes
+``cmd_ready`` one cycle late and a command beat was lost. No thread of the
+bench now samples or drives in the time step of a rising edge. The watchers
+of ``cmd_ready`` and ``pred_valid`` run there, but they only compare the
+time of a change with that of the edge. The sample point assumes
 a design without delays (RTL, or a netlist simulated without SDF).
 
 Both resets are low from time zero and are released after 64 ``clk``
@@ -62,6 +70,13 @@ beat or an APB setup phase is presented in the first cycle after release.
 A command beat is accepted once ``cmd_ready`` is high at a sample point.
 An APB access has a setup and an access phase, and back-to-back accesses
 keep ``apb_psel`` high.
+
+A core reset op can also give two fractions of the ``clk`` period, in 256ths
+after a rising edge. The bench then waits until ``pred_valid`` is high with
+at least two commands queued behind the beat at the port, drops ``rst_n``
+at the first fraction, holds it for the same minimums and raises it at the
+second fraction. The fractions in the cases keep clear of the edges, the
+falling edges and the sample points.
 
 While ``cmd_valid`` is low the bench puts random data on ``cmd_data`` and
 ``cmd_last``, and while ``axi_rvalid`` is low random data on ``axi_rdata``,
@@ -101,7 +116,9 @@ stall leave back to back.
      - none
 
 The slave accepts any number of bursts, so several are outstanding whenever
-the design issues them back to back. ``axi_arready`` and ``axi_rvalid`` are
+the design issues them back to back. A read stall op holds back every read
+beat for the given number of cycles, whatever the profile, while the ops go
+on. ``axi_arready`` and ``axi_rvalid`` are
 gated by ``rst_n``. At the first sample point in a core reset the slave
 drops every outstanding burst, as an AXI slave on the same reset would.
 
@@ -130,6 +147,9 @@ Prediction port:
 * ``pred_valid`` must not rise when no beat is outstanding, nor for a
   command whose last beat has not been accepted yet. After the last
   expected beat the bench waits 500 cycles for anything further.
+* A beat taken while ``rst_n`` is low, before the fourth ``clk`` edge after
+  its fall, has been transferred and is compared as usual. A waiting beat
+  must stay at the port through the second edge.
 * After a core reset, the expected beats of every command that had a beat
   accepted before the reset and was not fully received are discarded.
   The beats of later commands must follow.
@@ -144,11 +164,22 @@ AXI read master:
 
 Resets and unknown values:
 
-* ``cmd_ready``, ``axi_arvalid``, ``axi_rready`` and ``pred_valid`` must be
-  low at every ``clk`` sample point while ``rst_n`` is low, and
-  ``apb_pready`` at every ``pclk`` sample point while ``presetn`` is low.
-  The first four ``clk`` cycles and two ``pclk`` cycles of the run are not
-  judged, so that the initial reset can act.
+* ``axi_arvalid`` and ``axi_rready`` must be low at every ``clk`` sample
+  point while ``rst_n`` is low, and ``apb_pready`` at every ``pclk`` sample
+  point while ``presetn`` is low. The first four ``clk`` cycles and two
+  ``pclk`` cycles of the run are not judged, so that the initial reset can
+  act.
+* ``cmd_ready`` and ``pred_valid`` must be low at every sample point from
+  the fourth ``clk`` edge after ``rst_n`` falls until the fourth edge after
+  it rises. The clock generator counts the edges since the last change of
+  ``rst_n``.
+* Every change of ``cmd_ready`` and ``pred_valid`` is checked in the time
+  step in which it happens. It must come at a rising ``clk`` edge, it must
+  not be a rise from the fourth edge after ``rst_n`` falls, and it must not
+  be a rise before the fourth edge after ``rst_n`` rises. The ``clk`` edges
+  on which both signals fell are printed for the resets between edges.
+* These edge counts do not apply while ``test_mode`` is high, since the
+  bypass reaches the ports between edges.
 * After the first release, ``pred_valid`` and ``axi_arvalid`` must never be
   unknown, and a beat with ``pred_valid`` high must carry known data.
 
@@ -161,11 +192,15 @@ APB:
   the register file leaves reset, up to 16 cycles.
 * A poll must match within 10,000 ``pclk`` cycles.
 
-Run limits:
+Run limits and coverage targets:
 
 * When the case ends with a limits op, the last expected beat must arrive
   by its cycle, and the accepted AXI bursts must total no more than its
   beats. Both are checked after the quiet spell at the end of the run.
+* When the case has a cover op, the peak of live footprints and the cycles
+  with ``rd_hold`` high must reach its targets (see Coverage probes).
+* A run with resets between edges fails unless ``cmd_ready`` was high at
+  the fall of at least one of them, so that its fall is seen as well.
 
 Progress:
 
@@ -178,6 +213,133 @@ Progress:
 
 The bench does not check the 17-cycle latency, which an assertion in the
 RTL checks for every sample.
+
+Coverage probes
+---------------
+
+Two counterexamples of the protocol models need conditions that the ports
+cannot show, so the bench reads these signals at every ``clk`` sample point
+while ``rst_n`` is high. No check depends on them except the targets of a
+cover op.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - what is counted
+   * - ``dut.u_footprint.release_count``
+     - peak of footprints allocated and not released, and the cycles spent
+       at that peak
+   * - ``dut.rd_hold``
+     - cycles in which a waiting fill took its SRAMs and the read was held
+   * - ``dut.u_tile_buf.pend_valid``, ``pend_wait``
+     - longest wait of a fill, in cycles
+   * - ``dut.rd_req``, ``rd_row_bank``, ``rd_cb_en``
+     - longest run of consecutive cycles with a read on one SRAM, and on one
+       row bank
+
+Every run prints the counts on a ``probes:`` line. The footprint generator
+stops allocating at 16 live footprints, and the window sequencer holds 16
+footprints, so the peak cannot pass 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - live footprints (cycles at the peak)
+     - ``rd_hold`` cycles
+     - longest fill wait
+     - longest read run, one SRAM
+     - longest read run, one row bank
+   * - basic
+     - 16 (676)
+     - 15
+     - 9
+     - 60
+     - 64
+   * - workload
+     - 13 (189)
+     - 39
+     - 9
+     - 72
+     - 72
+   * - warp
+     - 4 (137)
+     - 11
+     - 9
+     - 223
+     - 239
+   * - obmc
+     - 11 (33)
+     - 10
+     - 9
+     - 60
+     - 72
+   * - edges
+     - 10 (26)
+     - 66
+     - 9
+     - 300
+     - 306
+   * - ring
+     - 16 (1646)
+     - 24
+     - 9
+     - 92
+     - 184
+   * - errors
+     - 4 (253)
+     - 2
+     - 9
+     - 30
+     - 30
+   * - config
+     - 7 (13)
+     - 9
+     - 9
+     - 26
+     - 26
+   * - resets
+     - 8 (110)
+     - 11
+     - 9
+     - 52
+     - 56
+   * - random
+     - 11 (6)
+     - 12
+     - 9
+     - 44
+     - 56
+   * - footprints
+     - 16 (4880)
+     - 6
+     - 9
+     - 12
+     - 12
+   * - holds
+     - 10 (6189)
+     - 85
+     - 9
+     - 68
+     - 68
+
+``rd_hold`` fires in every run at 4 lanes. A window row above or below the
+plane reads the edge row again, so every read of those rows and of the
+edge row goes to one row bank, and a fill waiting there reaches its limit
+of 8 cycles. Inside the plane the row bank changes with every window row,
+and a 16-wide row takes 4 reads. A trial case of back-to-back 16x16 blocks
+inside the plane, placed so that the last window row of one block and the
+first of the next share a row bank, gave runs of 8 reads on that row bank
+but at most 3 on one SRAM, fill waits of at most 4 and no ``rd_hold`` in 8
+seeds.
+
+The live footprints reach 16 only while the reads stop and the fill goes
+on. With the AXI read beats held back and no prediction stall, compound 4x4
+chroma blocks reached 6 or 7 in three runs, because the AXI read master has
+room for 5 tiles and 8 tile-row fetches, and the footprint generator waits
+on it. The ``footprints`` case therefore stalls the prediction port after
+the AXI stall.
 
 Runs
 ----
@@ -216,9 +378,19 @@ verification note.
        (5 and 2 on the RTL), and then gives a normal reset that must bring
        back the functional count. The run fails unless test mode saves at
        least 2 cycles, which it does not when the reset select ignores
-       ``test_mode``.
+       ``test_mode``. The register file is timed alike on ``pclk``, from
+       the release of a minimum ``presetn`` to the end of a read presented
+       from the release (4 and 1 on the RTL). The case also has six core
+       resets in mid-traffic between ``clk`` edges.
    * - ``+test=random +seed=11``
      - another seed for the bench's own randomness
+   * - ``+test=footprints``
+     - the AXI read beats held back for 600 cycles and ``pred_ready`` low
+       for 4000, twice, under compound 4x4 chroma blocks. Needs 16 live
+       footprints.
+   * - ``+test=holds``
+     - 16x16 blocks along the top and bottom edges of all three planes,
+       with motion out of the plane. Needs 20 cycles of ``rd_hold``.
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +517,34 @@ them. When ``bmc_out`` does not move a beat up behind the waiting one, and
 the RTL latency assertion is taken out, the ring run stops with ``gap in the
 beats after a stall, 7 of them still to come``.
 
+The checks that came with the resets between edges, the register file's
+test-mode release and the coverage targets were seen to fail on copies of
+the RTL or of a case in a scratch folder, with ``rtl/`` left as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - first failure reported
+   * - ``cmd_ready`` gated by the raw ``rst_n`` again (``resets`` run)
+     - ``cmd_ready changed to 0 between clk edges, 370 ps after the rising
+       edge, rst_n 0`` at the first reset
+   * - the same, on a case of only the six resets between edges
+     - ``cmd_ready changed to 0 between clk edges, 75 ps after the rising
+       edge, rst_n 0``
+   * - ``pred_valid`` gated by the raw ``rst_n`` (``resets`` run)
+     - ``pred_valid changed to 0 between clk edges, 370 ps after the rising
+       edge, rst_n 0``
+   * - ``u_reset_apb`` with ``test_mode`` tied low (``resets`` run)
+     - ``test_mode gains less than 2 cycles at the register file release:
+       4 cycles, functional 4``
+   * - a case of compound 4x4 chroma blocks behind an AXI stall only, with
+       a target of 16 live footprints
+     - ``live footprints peaked at 7, the case needs 16``
+   * - the blocks inside the plane described above, with a target of 20
+       ``rd_hold`` cycles
+     - ``rd_hold was high in 0 cycles, the case needs 20``
+
 Known gaps
 ----------
 
@@ -360,6 +560,12 @@ Known gaps
   run and counts whole cycles between two ops, not between beats.
 * The sample point is 50 ps before the rising edge, so a netlist with
   annotated delays longer than that would need an earlier sample point.
+* ``cmd_ready`` can fall at any time, so its fall on the first or second
+  edge after ``rst_n`` falls cannot be told from a normal one. Only
+  ``pred_valid`` with a waiting beat is checked to stay up until the third
+  edge.
+* The probes name signals inside the design, so a renamed signal breaks the
+  build of the bench.
 
 Reset X check
 -------------
@@ -387,10 +593,18 @@ The run goes through these steps:
   ``expect.hex`` and ``STATUS`` is read afterwards.
 * A core reset alone and then a register file reset alone follow, each of
   minimum length and each followed by 300 idle cycles, and ``STATUS`` is
-  read once more. The run ends at ``clk`` cycle 2996.
+  read once more.
+* With ``pred_ready`` low, the configuration and the first command are
+  replayed again. Once ``pred_valid`` is high, a minimum core reset is
+  given with the beat still waiting at the port. ``pred_ready`` rises 300
+  cycles after the release, and no beat may be taken in the 300 cycles
+  after that. The run ends at ``clk`` cycle 4853.
 
 The AXI slave accepts every address, returns data in order 8 cycles later
 and drops its bursts while ``rst_n`` is low.
+
+Each reset falls at a falling edge of its own clock, so sample point n of a
+reset comes just before the nth rising edge after the fall.
 
 .. list-table::
    :header-rows: 1
@@ -398,13 +612,22 @@ and drops its bursts while ``rst_n`` is low.
    * - when
      - outputs
      - rule
-   * - ``rst_n`` low, from the second ``clk`` sample point
-     - ``cmd_ready``, ``pred_valid``, ``axi_arvalid``, ``axi_rready``
+   * - ``rst_n`` low, every ``clk`` sample point
+     - ``axi_arvalid``, ``axi_rready``
      - low
-   * - ``rst_n`` low, from the sixth ``clk`` sample point
+   * - ``rst_n`` low, from the fifth ``clk`` sample point
+     - ``cmd_ready``, ``pred_valid``
+     - low
+   * - ``rst_n`` low, first to fourth ``clk`` sample point, once ``rst_n``
+       has risen
+     - ``cmd_ready``, ``pred_valid``, and ``pred_data`` with ``pred_valid``
+       high
+     - known
+   * - ``rst_n`` low, from the sixth ``clk`` sample point, or at every one
+       once ``rst_n`` has risen
      - ``pred_last``, ``pred_strb``, ``axi_arlen``
      - known
-   * - ``presetn`` low, from the second ``pclk`` sample point
+   * - ``presetn`` low, every ``pclk`` sample point
      - ``apb_pready``
      - low
    * - every ``clk`` sample point with ``rst_n`` high, after its first rise
@@ -419,13 +642,31 @@ and drops its bursts while ``rst_n`` is low.
      - ``apb_pready``, ``apb_pslverr``, and ``apb_prdata`` once an access
        has completed
      - known
+   * - every ``clk`` sample point with ``rst_n`` high
+     - prediction beats taken
+     - the four beats of the first command, as in ``expect.hex``, and no
+       others
 
-The ports in the first and third rows are gated by the reset pins and are
-low at once. The others wait for the synchronized reset, which reaches the
-unit registers at the fifth edge of their clock (three synchronizer
-stages, the leaf register and the register itself), hence the sixth sample
-point. A minimum ``presetn`` ends before its fifth ``pclk`` edge, so
-``apb_pslverr`` is judged only after the release.
+``axi_arvalid``, ``axi_rready`` and ``apb_pready`` are gated by the reset
+pins, so they must be low from the first sample point. ``cmd_ready`` and
+``pred_valid`` are gated by the core's synchronized reset and by the leaves
+of their units. The interface note lets them fall on the third or the
+fourth ``clk`` edge after ``rst_n`` falls, so they are judged from the fifth
+sample point. On the RTL they fall on the third edge, because a simulated
+synchronizer never goes metastable. Before that they must still be known
+once the design has left its first reset. Whether they change only at
+rising edges and open no earlier than the fourth edge after the release is
+checked by the main bench (see Checks), not here.
+
+The data outputs wait for the unit registers, which the leaf resets at the
+fifth edge of their clock (three synchronizer stages, the leaf register and
+the register itself), hence the sixth sample point. A minimum ``presetn``
+ends before its fifth ``pclk`` edge, so ``apb_pslverr`` is judged only
+after the release.
+
+The last step is there because ``pred_valid`` is low at the fall of every
+other reset of the run. Without a waiting beat, a ``pred_valid`` that
+ignores the reset would pass.
 
 Each kind of failure is printed once, when first seen, with the time and
 both cycle counts, and is counted after that. The run then prints each
@@ -435,10 +676,11 @@ or with ``XCHECK FAIL`` and ``$fatal``.
 ``make xcheck`` runs it on the files of ``design.json`` with the models of
 ``tb/models/``. ``make xcheck-netlist NETLIST=<file>`` runs it on a netlist
 with the standard-cell models of the ASAP7 kit (copied for the LVT and SLVT
-names into ``build/xcheck/``), the SRAM model of ``tb/models/`` and no
+names into ``build/xcheck/``), the SRAM model of ``tb/models`` and no
 timing. ``make xcheck-test`` runs it on a copy of the RTL in which
 ``apb_pslverr`` has lost its reset and passes when that copy fails. Logs are
-in ``build/xcheck/``, and the simulator's command is in ``tools/xcheck.mk``.
+in ``build/xcheck/``, or in the folder that ``XCHECK_DIR`` names on the make
+command line, and the simulator's command is in ``tools/xcheck.mk``.
 
 Results
 ~~~~~~~
@@ -449,28 +691,61 @@ reset, since they are loaded with data, so ``axi_arlen`` stayed unknown
 until the first burst (cycle 1501) and ``pred_last`` and ``pred_strb`` until
 the first beat (cycle 1552). The synthesized and placed netlists showed the
 same. They drive control outputs of the ports, so the RTL now resets these
-13 flops, and the run prints ``XCHECK PASS`` at ``clk`` cycle 2996 in under a
-second. After that change the run also passes on the routed netlist of layout run r04 (``make xcheck-netlist`` with ``NETLIST=build/flow/eco/bittern_mc.v``).
+13 flops. The run, then three steps long, printed ``XCHECK PASS`` at ``clk``
+cycle 2996 on the RTL, and it passed on the routed netlist of layout run r04
+too (``make xcheck-netlist`` with ``NETLIST=build/flow/eco/bittern_mc.v``).
 
-We saw the check fail on purpose as well. Without the reset of
-``apb_pslverr``, the run reports ``apb_pslverr unknown after reset`` at
-53.1 ns, in the first ``pclk`` cycle after ``presetn`` rose, 26 times until
-the first access. A ``pred_valid`` register without its reset is not
-caught, because ``pred_ready`` is high in reset and clears it. With
-``pred_ready`` held low through the power-on reset, that copy reports
-``pred_valid`` unknown 4 cycles after ``rst_n`` rose, and the command never
-completes.
+When ``cmd_ready`` and ``pred_valid`` moved from the raw ``rst_n`` to the
+synchronized reset, the run failed with ``cmd_ready not low in core reset
+at 1.803 ns``, the third sample point of the power-on reset, before the
+synchronized reset had arrived. The bench now judges these two ports as
+described above, and the run prints ``XCHECK PASS`` at ``clk`` cycle 4853
+in about a second on the RTL. It passes on the synthesized netlist as well
+(``make xcheck-netlist`` with ``NETLIST=build/flow/synth/bittern_mc.v``),
+in about 3 s.
+
+We saw the check fail on purpose as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy of the RTL
+     - first failure reported
+   * - ``apb_pslverr`` without its reset (``make xcheck-test``)
+     - ``apb_pslverr unknown after reset`` at 53.1 ns, in the first ``pclk``
+       cycle after ``presetn`` rose, 26 times until the first access
+   * - ``pred_valid`` not gated by the reset at all (``assign pred_valid =
+       pred_valid_unit;``)
+     - ``pred_valid not low in core reset at 3084.363 ns``, the fifth sample
+       point of the reset with the waiting beat and the only one
+   * - the ``pred_valid`` register of ``bmc_out`` without its reset
+     - ``extra beat ... beat 5 of 4``, when ``pred_ready`` rises after the
+       reset with the waiting beat
+
+Without the reset gate, ``pred_valid`` stays high until the leaf clears the
+register of ``bmc_out`` at the fifth edge, so a check from the sixth sample
+point would have missed it. The register without its reset comes out known,
+because ``pred_ready`` is high in the power-on reset and clears it. With
+``pred_ready`` held low through the power-on reset, an earlier trial of that
+copy reported ``pred_valid`` unknown 4 cycles after ``rst_n`` rose, and the
+command never completed.
 
 Limits of the X check:
 
 * The RTL takes the else branch of an ``if`` on an unknown condition, so a
   register without reset can still come out known there. The netlist run
   does not have that optimism.
-* The readies are high in reset, so a valid register that its ready clears
-  is not caught (``pred_valid`` above).
+* ``pred_ready`` is high in the power-on reset, so a valid register that its
+  ready clears comes out known (``pred_valid`` above). The waiting beat
+  catches such a register only as an extra beat.
+* The data outputs are judged from the sixth sample point, which holds for
+  a reset root that rises on the third edge. A copy of ``bmc_reset`` whose
+  synchronizer has a fourth stage, so that the ports close on the fourth
+  edge, fails there with ``pred_last unknown in core reset``.
 * Each reset rises at a falling edge of its own clock, with ``pclk`` at a
   fixed phase, so other phases of the release against the synchronizers
   are not tried.
+* ``test_mode`` stays low, so the bypass of the synchronizers is not tried.
 * ``scan_out`` is not checked.
 
 Scan shift simulation

@@ -137,7 +137,12 @@ in order by one stimulus thread.
    * - 0x06
      - core reset
      - ``rst_n`` low for arg[15:0] ``clk`` cycles (at least 64 and 4 ``pclk``
-       periods), arg[16] also holds ``presetn`` low
+       periods), arg[16] also holds ``presetn`` low. A nonzero arg[31:24]
+       makes it a reset between edges: ``rst_n`` falls at arg[31:24] and
+       rises at arg[39:32] 256ths of the ``clk`` period after a rising
+       edge, and falls only once a beat waits at the prediction port with
+       at least two commands queued behind it. arg[16] is ignored then, and
+       arg[39:32] must not be zero
    * - 0x07
      - APB reset
      - ``presetn`` low for arg[15:0] ``pclk`` cycles (at least 64 ``clk``
@@ -159,6 +164,15 @@ in order by one stimulus thread.
      - the last expected beat must arrive by ``clk`` cycle arg[31:0] of the
        run, and the accepted AXI bursts must total at most data[31:0] beats
        (0 means no limit). Checked at the end, and always the op before END
+   * - 0x0D
+     - cover
+     - targets that the run must reach by its end: data[15:0] the peak of
+       live footprints, data[63:32] the ``clk`` cycles with ``rd_hold``
+       high (0 means no target)
+   * - 0x0E
+     - read stall
+     - every AXI read beat is held back for arg[31:0] ``clk`` cycles from
+       the op, while the next ops go on
    * - 0xFF
      - end
      -
@@ -296,19 +310,41 @@ estimates for sizing the runs, not measurements.
        both together in mid-traffic, at the minimum lengths, with a command
        beat or an APB access in the first cycle after release, core resets
        while a beat waits at the port and ``pred_ready`` stays low until
-       after the release, and ``ERR_CLEAR`` alone in flight at core resets
-       of 110 to 137 cycles
-     - 194 (32 dropped)
-     - 18,752
-     - 7,800
+       after the release, ``ERR_CLEAR`` alone in flight at core resets of
+       110 to 137 cycles, and six core resets in mid-traffic whose
+       ``rst_n`` falls and rises between ``clk`` edges (each of 26, 77,
+       115, 154, 200 and 243 256ths of the period once for a fall and once
+       for a rise), each after 3 to 12 new commands, so that ``cmd_ready``
+       is high at some of the falls. After the last op the testbench times
+       a minimum reset of the core and one of the register file, each in
+       functional mode, in test mode and in functional mode again
+     - 252 (38 dropped)
+     - 34,176
+     - 13,400
    * - ``random``
      - random modes, sizes, planes, motion vectors, configurations, idle
        gaps and dropped commands
      - 153 (23 dropped)
      - 31,948
      - 16,100
+   * - ``footprints``
+     - two rounds of 40 compound 4x4 chroma blocks, Cb and Cr in turn,
+       each sent while the AXI read beats are held back for 600 cycles and
+       ``pred_ready`` is low for 4000, with a cover target of 16 live
+       footprints
+     - 80
+     - 2,560
+     - 1,800
+   * - ``holds``
+     - 16x16 blocks every 32 samples along the top and the bottom edge of
+       all three planes, moved 2, 5 and 12 rows of the plane out of it in
+       turn (and 3/8 of a luma sample across), with a cover target of 20
+       ``rd_hold`` cycles
+     - 120
+     - 30,720
+     - 11,000
 
-The whole of ``tests/cases`` takes 6.1 MB, of which the shared frames take
+The whole of ``tests/cases`` takes 6.4 MB, of which the shared frames take
 2.6 MB.
 
 Run limits
@@ -360,7 +396,8 @@ small changes of the RTL. OBMC neighbors on the own reference that never
 join the own footprint raise the totals by 10% (``workload``), 29%
 (``obmc``), 16% (``config``) and 9% (``random``), which the limits catch.
 The ``resets`` run has no limits, because a reset cuts fetches short at
-points that depend on the random timing.
+points that depend on the random timing. The ``footprints`` and ``holds``
+runs have no limits op either, and carry their cover op instead.
 
 The cycle limit is set for the ``workload`` run only, whose timing does not
 depend on a seed. Its last beat arrived at cycle 35,071, so the limit is

@@ -23,6 +23,8 @@ CLOCKS_PER_PCLK = 13.5
 # TESTBENCH OPS BEYOND THE SESSION'S
 OP_STALL = 0x0B
 OP_LIMITS = 0x0C
+OP_COVER = 0x0D
+OP_READ_STALL = 0x0E
 
 LUMA_SIZES = [(4, 4), (4, 8), (8, 4), (8, 8), (8, 16), (16, 8), (16, 16), (16, 32), (32, 16),
               (32, 32), (32, 64), (64, 32), (64, 64), (64, 128), (128, 64), (128, 128),
@@ -260,6 +262,26 @@ def stall(session, cycles, beats=0):
     """Holds pred_ready low for the given clk cycles while the ops go on, and then
     high until the given number of beats has arrived back to back."""
     session.op(OP_STALL, cycles | (beats << 32))
+
+
+def read_stall(session, cycles):
+    """Holds back every AXI read beat for the given clk cycles while the ops go on."""
+    session.op(OP_READ_STALL, cycles)
+
+
+def cover(session, live_footprints=0, hold_cycles=0):
+    """Coverage targets that the run must reach: the most footprints allocated and
+    not released at once, and the cycles with rd_hold high."""
+    session.op(OP_COVER, 0, live_footprints | (hold_cycles << 32))
+
+
+def core_reset_between_edges(session, fall, rise, cycles=64):
+    """A core reset whose rst_n falls and rises at fractions (in 256ths) of the clk
+    period after a rising edge. The testbench drops it once a beat waits at the
+    prediction port with commands queued behind it."""
+    session.core_reset(cycles)
+    code, arg, data = session.ops[-1]
+    session.ops[-1] = (code, arg | (fall << 24) | (rise << 32), data)
 
 
 def filter_cycles(command, lanes=4):
@@ -1102,6 +1124,63 @@ def case_resets(case):
     session.drain()
     session.check_status()
 
+    # core reset in mid-traffic with rst_n changing between clk edges, at several
+    # fractions of the period; up to 8 commands leave cmd_ready high at the fall
+    for count, fall, rise in ((4, 26, 200), (6, 77, 243), (10, 115, 26), (5, 154, 115),
+                              (12, 200, 77), (3, 243, 154)):
+        for _ in range(count):
+            case.send(case.simple(rng.randrange(3), 16, 16, compound=rng.random() < 0.5))
+        core_reset_between_edges(session, fall, rise)
+        session.command(None, beats=malformed())
+        recommit()
+        small_traffic(1)
+        session.drain()
+        session.check_status()
+        session.clear_errors()
+
+
+# FOOTPRINTS
+# Compound 4x4 chroma blocks take two footprints each. The AXI response is held
+# back first, and then the prediction port stalls, so the reads stop while the
+# fill runs on and footprints pile up to the generator's limit of 16.
+def case_footprints(case):
+    session = case.session
+    case.start_frame_config(shared_config(0))
+    cover(session, live_footprints=16)
+    first = 1
+    for _ in range(2):
+        read_stall(session, 600)
+        stall(session, 4000)
+        for index in range(40):
+            case.send(case.simple(1 + index % 2, 4, 4, compound=True, frame_start=first))
+            first = 0
+        session.drain()
+    session.check_status()
+
+
+# HOLDS
+# Window rows above or below the plane read its edge row again, so a strip along
+# the top or bottom edge keeps the reads on one row bank for many cycles. A fill
+# waiting on that row bank takes it after 8 cycles, and rd_hold leaves that
+# cycle empty.
+def case_holds(case):
+    session = case.session
+    config = shared_config(0)
+    case.start_frame_config(config)
+    cover(session, hold_cycles=20)
+    first = 1
+    for plane in (0, 1, 2):
+        plane_width, plane_height = config.plane_size(plane)
+        sub = 1 if plane else 0
+        for x in range(0, plane_width - 16, 32):
+            for y, direction in ((0, -1), (plane_height - 16, 1)):
+                for reach in (2, 5, 12):
+                    case.send(case.simple(plane, 16, 16, x=x, y=y, mv=(direction * reach * 8 << sub, 3),
+                                          frame_start=first))
+                    first = 0
+    session.drain()
+    session.check_status()
+
 
 # RANDOM
 def case_random(case):
@@ -1167,6 +1246,8 @@ CASES = [
     ("config", case_config, 808),
     ("resets", case_resets, 909),
     ("random", case_random, 1010),
+    ("footprints", case_footprints, 1111),
+    ("holds", case_holds, 1212),
 ]
 
 

@@ -1,8 +1,10 @@
 `timescale 1ns/1ps
 
-// The bench drives every input on the falling edge of its clock and samples
-// every output at a sample point just before the rising edge. Nothing it does
-// shares a time step with a rising edge, so it cannot race the design's flops.
+// The bench drives every input on the falling edge of its clock, or rst_n at a
+// set point between edges, and samples every output at a sample point just
+// before the rising edge. Only the watchers of cmd_ready and pred_valid act in
+// the time step of a rising edge, and they compare times without driving, so
+// the bench cannot race the design's flops.
 // The checkers read both resets at those sample points, which the lint takes
 // for a synchronous use of an asynchronous reset.
 /* verilator lint_off ZERODLY */
@@ -28,6 +30,12 @@ module bittern_mc_tb;
   localparam int unsigned RESET_SETTLE_CYCLES = 4;     // initial clk cycles before outputs are judged
   localparam int unsigned RELEASE_TIMEOUT = 64;        // clk cycles from rst_n rising to cmd_ready
   localparam int unsigned BYPASS_GAIN = 2;             // test mode saves at least these cycles
+  localparam logic [11:0] CLEARED_REGISTER = 12'h060;  // FRAME_SIZE, zero after a register file reset
+  localparam int unsigned PORT_HOLD_EDGES = 3;         // cmd_ready and pred_valid fall on the 3rd or 4th
+  localparam int unsigned PORT_CLOSE_EDGES = 4;        // clk edge after rst_n falls
+  localparam int unsigned PORT_OPEN_EDGES = 4;         // and rise no earlier than the 4th after it rises
+  localparam int unsigned TRAFFIC_TIMEOUT = 20_000;    // clk cycles a mid-traffic reset waits for its beat
+  localparam int unsigned COMMANDS_BEHIND = 2;         // commands queued behind the beat at the port
 
   // AXI SLAVE
   localparam int unsigned WORKLOAD_AXI_LATENCY = 16;
@@ -45,6 +53,8 @@ module bittern_mc_tb;
   localparam logic [7:0] OP_FIGURE_STOP = 8'h0A;
   localparam logic [7:0] OP_STALL = 8'h0B;
   localparam logic [7:0] OP_LIMITS = 8'h0C;
+  localparam logic [7:0] OP_COVER = 8'h0D;
+  localparam logic [7:0] OP_READ_STALL = 8'h0E;
   localparam logic [7:0] OP_END = 8'hFF;
 
   // CLOCKS
@@ -57,6 +67,8 @@ module bittern_mc_tb;
   event        clk_sample;
   event        pclk_sample;
   int unsigned cycle;                                  // clk cycles since time zero
+  realtime     clk_rise_time;                          // of the latest rising clk edge
+  int unsigned reset_edges;                            // rising clk edges since rst_n last changed
   int unsigned pclk_cycle;
   int unsigned start_clk;                              // start marks of the reset waits
   int unsigned start_pclk;
@@ -71,11 +83,15 @@ module bittern_mc_tb;
     clk_low_ns = (period_ps - period_ps / 2) / 1000.0;
     sample_lead_ns = clk_low_ns > 0.2 ? 0.05 : clk_low_ns / 4.0;
     cycle = 0;
+    clk_rise_time = 0.0;
+    reset_edges = 0;
     clk = 1'b0;
     forever begin
       #(clk_low_ns - sample_lead_ns);
       -> clk_sample;
       #(sample_lead_ns);
+      clk_rise_time = $realtime;
+      reset_edges = reset_edges + 1;
       clk = 1'b1;
       #(clk_high_ns);
       clk = 1'b0;
@@ -375,8 +391,14 @@ module bittern_mc_tb;
     end
   endtask
 
+  // A beat taken in the first edges after rst_n falls is transferred, so it is
+  // compared as any other. The rest are dropped once the port has closed.
+  function automatic bit prediction_port_closed();
+    return rst_n === 1'b0 && (reset_edges >= PORT_CLOSE_EDGES || !core_released || test_mode === 1'b1);
+  endfunction
+
   always @(clk_sample) begin
-    if (rst_n === 1'b0) begin
+    if (prediction_port_closed()) begin
       hold_pending = 1'b0;
       while (expect_next < expected.size() && int'(expected[expect_next].command) <= drop_through_command) begin
         expect_next = expect_next + 1;
@@ -388,7 +410,11 @@ module bittern_mc_tb;
       end
 
       if (hold_pending) begin
-        if (pred_valid !== 1'b1) begin
+        if (pred_valid !== 1'b1 && rst_n === 1'b0) begin
+          if (reset_edges < PORT_HOLD_EDGES) begin
+            fail($sformatf("pred_valid fell with its beat waiting on clk edge %0d after rst_n fell", reset_edges));
+          end
+        end else if (pred_valid !== 1'b1) begin
           fail("pred_valid fell before the beat was taken");
         end else if ({pred_last, pred_strb, pred_data} !== hold_beat) begin
           fail($sformatf("beat changed while waiting on pred_ready: %h, was %h",
@@ -398,7 +424,7 @@ module bittern_mc_tb;
 
       // Beats that waited through a stall were launched long before, so each
       // one loads at the edge that takes the beat ahead of it.
-      if (burst_ready && burst_left != 0) begin
+      if (burst_ready && burst_left != 0 && rst_n === 1'b1) begin
         if (pred_valid !== 1'b1) begin
           fail($sformatf("gap in the beats after a stall, %0d of them still to come", burst_left));
           burst_left = 0;
@@ -432,21 +458,86 @@ module bittern_mc_tb;
   end
 
   // OUTPUTS IN RESET
+  // The AXI outputs close with the pin. The command and prediction ports close
+  // and open on clk edges counted from its changes. Test mode bypasses the
+  // synchronizer, so those counts do not apply while it is high.
   always @(clk_sample) begin
     if (outputs_judged && rst_n === 1'b0) begin
-      if (cmd_ready !== 1'b0) begin
-        fail("cmd_ready is not low in core reset");
-      end
       if (axi_arvalid !== 1'b0) begin
         fail("axi_arvalid is not low in core reset");
       end
       if (axi_rready !== 1'b0) begin
         fail("axi_rready is not low in core reset");
       end
-      if (pred_valid !== 1'b0) begin
-        fail("pred_valid is not low in core reset");
+    end
+    if (outputs_judged && test_mode === 1'b0) begin
+      if (rst_n === 1'b0 && reset_edges >= PORT_CLOSE_EDGES) begin
+        if (cmd_ready !== 1'b0) begin
+          fail($sformatf("cmd_ready is not low in core reset, clk edge %0d after rst_n fell", reset_edges));
+        end
+        if (pred_valid !== 1'b0) begin
+          fail($sformatf("pred_valid is not low in core reset, clk edge %0d after rst_n fell", reset_edges));
+        end
+      end else if (rst_n === 1'b1 && reset_edges < PORT_OPEN_EDGES) begin
+        if (cmd_ready !== 1'b0) begin
+          fail($sformatf("cmd_ready is high after clk edge %0d from the rise of rst_n", reset_edges));
+        end
+        if (pred_valid !== 1'b0) begin
+          fail($sformatf("pred_valid is high after clk edge %0d from the rise of rst_n", reset_edges));
+        end
       end
     end
+  end
+
+  // PORT EDGES AROUND A CORE RESET
+  // Every change of cmd_ready and pred_valid is checked as it happens. It must
+  // fall in the time step of a rising clk edge, where the clock generator has
+  // already counted that edge. rst_n itself never changes at a rising edge.
+  int unsigned ready_fall_edge;                        // edge after rst_n fell, 0 while none
+  int unsigned valid_fall_edge;
+  bit          report_rise;                            // a mid-traffic release prints the rise
+
+  task automatic set_rst_n(input logic value);
+    rst_n = value;
+    reset_edges = 0;
+    ready_fall_edge = 0;
+    valid_fall_edge = 0;
+  endtask
+
+  task automatic watch_port_change(input bit ready_port, input logic value);
+    string name;
+
+    name = ready_port ? "cmd_ready" : "pred_valid";
+    if (!outputs_judged || test_mode !== 1'b0) begin
+      return;
+    end
+    if ($realtime != clk_rise_time) begin
+      fail($sformatf("%s changed to %b between clk edges, %0d ps after the rising edge, rst_n %b",
+                     name, value, $rtoi(($realtime - clk_rise_time) * 1000.0 + 0.5), rst_n));
+    end else if (rst_n === 1'b0) begin
+      if (value !== 1'b0 && reset_edges >= PORT_CLOSE_EDGES) begin
+        fail($sformatf("%s rose on clk edge %0d after rst_n fell", name, reset_edges));
+      end else if (value === 1'b0 && ready_port && ready_fall_edge == 0) begin
+        ready_fall_edge = reset_edges;
+      end else if (value === 1'b0 && !ready_port && valid_fall_edge == 0) begin
+        valid_fall_edge = reset_edges;
+      end
+    end else if (value !== 1'b0) begin
+      if (reset_edges < PORT_OPEN_EDGES) begin
+        fail($sformatf("%s rose on clk edge %0d after rst_n rose", name, reset_edges));
+      end else if (ready_port && report_rise) begin
+        $display("cycle %0d: cmd_ready rose on clk edge %0d after rst_n rose", cycle, reset_edges);
+        report_rise = 1'b0;
+      end
+    end
+  endtask
+
+  always @(posedge cmd_ready or negedge cmd_ready) begin
+    watch_port_change(1'b1, cmd_ready);
+  end
+
+  always @(posedge pred_valid or negedge pred_valid) begin
+    watch_port_change(1'b0, pred_valid);
   end
 
   always @(pclk_sample) begin
@@ -523,6 +614,7 @@ module bittern_mc_tb;
   int unsigned  latency_max;
   int unsigned  rgap_percent;
   int unsigned  axi_phase_left;
+  int unsigned  read_stall_end;                        // a READ STALL op returns no beat before this cycle
   logic         slave_arready;
   logic         slave_rvalid;
   logic         next_arready;
@@ -634,7 +726,7 @@ module bittern_mc_tb;
         end
       end
       if (!next_rvalid) begin
-        if (bursts.size() != 0 && bursts[0].due <= cycle
+        if (bursts.size() != 0 && bursts[0].due <= cycle && cycle >= read_stall_end
             && (workload_run || $urandom_range(99) >= rgap_percent)) begin
           choose_read_beat();
         end else begin
@@ -786,7 +878,7 @@ module bittern_mc_tb;
   // at a falling edge of its own clock, so that the op starts in its first cycle.
   task automatic release_resets(input bit with_apb, input bit apb_next);
     if (with_apb && apb_next) begin
-      rst_n = 1'b1;
+      set_rst_n(1'b1);
       @(negedge pclk);
       presetn = 1'b1;
       apb_release_pclk = pclk_cycle;
@@ -797,7 +889,7 @@ module bittern_mc_tb;
         presetn = 1'b1;
         apb_release_pclk = pclk_cycle;
       end
-      rst_n = 1'b1;
+      set_rst_n(1'b1);
       at_clk_drive = 1'b1;
       at_pclk_drive = 1'b0;
     end
@@ -811,7 +903,7 @@ module bittern_mc_tb;
       @(negedge clk);
     end
     drop_through_command = highest_sent_command;
-    rst_n = 1'b0;
+    set_rst_n(1'b0);
     core_resets = core_resets + 1;
     if (with_apb) begin
       presetn = 1'b0;
@@ -830,6 +922,74 @@ module bittern_mc_tb;
     end
     @(negedge clk);
     release_resets(with_apb, apb_next);
+  endtask
+
+  // MID-TRAFFIC RESET BETWEEN EDGES
+  // rst_n falls at a fraction (in 256ths) of the clk period after a rising edge,
+  // once a beat is at the prediction port with commands queued behind it, and
+  // rises at another fraction. The fractions avoid the edges and sample points.
+  int unsigned mid_resets;
+  int unsigned mid_resets_ready;                       // cmd_ready was high at the fall
+
+  function automatic int commands_behind();
+    if (expect_next >= expected.size()) begin
+      return 0;
+    end
+    return last_complete_command - int'(expected[expect_next].command);
+  endfunction
+
+  task automatic wait_fraction(input int unsigned fraction);
+    @(clk_sample);
+    #(sample_lead_ns + (clk_high_ns + clk_low_ns) * fraction / 256.0);
+  endtask
+
+  task automatic core_reset_between_edges(input int unsigned length, input int unsigned fall_fraction,
+                                          input int unsigned rise_fraction);
+    int unsigned clk_cycles;
+    int unsigned waited;
+    logic        ready_at_fall;
+    int          behind;
+
+    clk_cycles = length < RESET_CLK_CYCLES ? RESET_CLK_CYCLES : length;
+    waited = 0;
+    do begin
+      wait_fraction(fall_fraction);
+      waited = waited + 1;
+    end while (!(pred_valid === 1'b1 && commands_behind() >= COMMANDS_BEHIND) && waited < TRAFFIC_TIMEOUT);
+    if (pred_valid !== 1'b1 || commands_behind() < COMMANDS_BEHIND) begin
+      fail($sformatf("no beat at the prediction port with %0d commands behind it in %0d cycles",
+                     COMMANDS_BEHIND, TRAFFIC_TIMEOUT));
+    end
+
+    drop_through_command = highest_sent_command;
+    ready_at_fall = cmd_ready;
+    behind = commands_behind();
+    set_rst_n(1'b0);
+    core_resets = core_resets + 1;
+    mid_resets = mid_resets + 1;
+    if (ready_at_fall === 1'b1) begin
+      mid_resets_ready = mid_resets_ready + 1;
+    end
+    $display("cycle %0d: core reset at %0d/256 of the clk period, pred_valid 1, cmd_ready %b, %0d commands behind, commands up to %0d dropped",
+             cycle, fall_fraction, ready_at_fall, behind, drop_through_command);
+
+    start_pclk = pclk_cycle;
+    repeat (clk_cycles) @(negedge clk);
+    while (pclk_cycle - start_pclk < RESET_CORE_PCLK_CYCLES + 1) begin
+      @(negedge clk);
+    end
+    $display("cycle %0d: after rst_n fell, cmd_ready fell on clk edge %0d and pred_valid on clk edge %0d (0: low at the fall)",
+             cycle, ready_fall_edge, valid_fall_edge);
+
+    if (rise_fraction == 0) begin
+      fail("a reset between edges needs a nonzero rise fraction");
+    end
+    wait_fraction(rise_fraction);
+    report_rise = 1'b1;
+    set_rst_n(1'b1);
+    $display("cycle %0d: rst_n rises at %0d/256 of the clk period", cycle, rise_fraction);
+    at_clk_drive = 1'b0;
+    at_pclk_drive = 1'b0;
   endtask
 
   task automatic apb_reset(input int unsigned length);
@@ -861,7 +1021,7 @@ module bittern_mc_tb;
   task automatic time_core_release(input logic mode, output int unsigned edges);
     @(negedge clk);
     drop_through_command = highest_sent_command;
-    rst_n = 1'b0;
+    set_rst_n(1'b0);
     core_resets = core_resets + 1;
     start_pclk = pclk_cycle;
     $display("cycle %0d: core reset, test_mode %b", cycle, mode);
@@ -873,7 +1033,7 @@ module bittern_mc_tb;
       @(negedge clk);
     end
     @(negedge clk);
-    rst_n = 1'b1;
+    set_rst_n(1'b1);
 
     edges = 0;
     @(clk_sample);
@@ -913,6 +1073,83 @@ module bittern_mc_tb;
     end
   endtask
 
+  // The register file's release is timed alike on pclk, from the release to
+  // the first sample point with apb_pready high. A read of a register that the
+  // reset clears is presented from the release, so the count ends at an
+  // access that completes.
+  task automatic time_apb_release(input logic mode, output int unsigned edges);
+    if (!at_pclk_drive) begin
+      @(negedge pclk);
+    end
+    presetn = 1'b0;
+    apb_resets = apb_resets + 1;
+    start_clk = cycle;
+    $display("cycle %0d: register file reset, test_mode %b", cycle, mode);
+    @(negedge pclk);
+    test_mode = mode;
+
+    repeat (RESET_PCLK_CYCLES - 1) @(negedge pclk);
+    while (cycle - start_clk < RESET_CLK_CYCLES + 1) begin
+      @(negedge pclk);
+    end
+    @(negedge pclk);
+    presetn = 1'b1;
+    apb_release_pclk = pclk_cycle;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = CLEARED_REGISTER;
+    apb_pwdata = 32'd0;
+
+    edges = 0;
+    @(pclk_sample);
+    while (apb_pready !== 1'b1 && edges < RELEASE_TIMEOUT) begin
+      edges = edges + 1;
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      @(pclk_sample);
+    end
+    if (apb_penable !== 1'b1) begin
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      @(pclk_sample);
+    end
+    if (apb_pready !== 1'b1) begin
+      fail($sformatf("apb_pready not high %0d pclk cycles after presetn rose with test_mode %b", RELEASE_TIMEOUT, mode));
+    end else if (apb_pslverr !== 1'b0 || apb_prdata !== 32'd0) begin
+      fail($sformatf("read of %h after a register file reset: prdata %h, pslverr %b, expected 0",
+                     CLEARED_REGISTER, apb_prdata, apb_pslverr));
+    end
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    at_pclk_drive = 1'b1;
+    at_clk_drive = 1'b0;
+  endtask
+
+  task automatic check_test_mode_apb_release();
+    int unsigned functional_edges;
+    int unsigned test_edges;
+    int unsigned restored_edges;
+
+    time_apb_release(1'b0, functional_edges);
+    time_apb_release(1'b1, test_edges);
+    $display("presetn release to apb_pready: %0d pclk cycles in functional mode, %0d in test mode",
+             functional_edges, test_edges);
+    if (test_edges + BYPASS_GAIN > functional_edges) begin
+      fail($sformatf("test_mode gains less than %0d cycles at the register file release: %0d cycles, functional %0d",
+                     BYPASS_GAIN, test_edges, functional_edges));
+    end
+
+    repeat (functional_edges) @(negedge pclk);
+    test_mode = 1'b0;
+    time_apb_release(1'b0, restored_edges);
+    if (restored_edges != functional_edges) begin
+      fail($sformatf("after test mode the register file leaves reset in %0d cycles, before in %0d",
+                     restored_edges, functional_edges));
+    end
+  endtask
+
   function automatic bit is_apb_op(input logic [7:0] op);
     return op == OP_APB_WRITE || op == OP_APB_READ || op == OP_POLL;
   endfunction
@@ -944,6 +1181,57 @@ module bittern_mc_tb;
   int unsigned cycle_limit;                            // 0 when the case sets none
   int unsigned read_beat_limit;
   int unsigned finish_cycle;                           // the last expected beat has arrived
+
+  // COVERAGE PROBES
+  // Signals inside the design are read for coverage only: the footprint
+  // generator's count of footprints allocated and not released, the tile
+  // buffer's read hold and fill waits, and the read requests. A case can set
+  // targets for the live footprints and the hold cycles, and a run that misses
+  // one fails.
+  int unsigned live_target;                            // 0 when the case sets none
+  int unsigned hold_target;
+  int unsigned live_peak;
+  int unsigned live_peak_cycles;                       // cycles spent at the peak
+  int unsigned hold_cycles;
+  int unsigned fill_wait_peak;
+  int unsigned sram_run[4][4];                         // consecutive cycles with a read on each SRAM
+  int unsigned sram_run_peak;
+  int unsigned bank_run[4];                            // and on each row bank
+  int unsigned bank_run_peak;
+
+  always @(clk_sample) begin
+    if (rst_n === 1'b1 && core_released) begin
+      if (int'(dut.u_footprint.release_count) > live_peak) begin
+        live_peak = int'(dut.u_footprint.release_count);
+        live_peak_cycles = 0;
+      end
+      if (int'(dut.u_footprint.release_count) == live_peak) begin
+        live_peak_cycles = live_peak_cycles + 1;
+      end
+      if (dut.rd_hold === 1'b1) begin
+        hold_cycles = hold_cycles + 1;
+      end
+      for (int r = 0; r < 4; r++) begin
+        if (dut.u_tile_buf.pend_valid[r] === 1'b1 && int'(dut.u_tile_buf.pend_wait[r]) + 1 > fill_wait_peak) begin
+          fill_wait_peak = int'(dut.u_tile_buf.pend_wait[r]) + 1;
+        end
+        if (dut.rd_req === 1'b1 && int'(dut.rd_row_bank) == r) begin
+          bank_run[r] = bank_run[r] + 1;
+          bank_run_peak = bank_run[r] > bank_run_peak ? bank_run[r] : bank_run_peak;
+        end else begin
+          bank_run[r] = 0;
+        end
+        for (int c = 0; c < 4; c++) begin
+          if (dut.rd_req === 1'b1 && int'(dut.rd_row_bank) == r && dut.rd_cb_en[c] === 1'b1) begin
+            sram_run[r][c] = sram_run[r][c] + 1;
+            sram_run_peak = sram_run[r][c] > sram_run_peak ? sram_run[r][c] : sram_run_peak;
+          end else begin
+            sram_run[r][c] = 0;
+          end
+        end
+      end
+    end
+  end
 
   // THROUGHPUT WINDOW
   bit          figure_open;
@@ -999,15 +1287,35 @@ module bittern_mc_tb;
     latency_max = 12;
     rgap_percent = 0;
     axi_phase_left = 0;
+    read_stall_end = 0;
     figure_open = 1'b0;
     figure_done = 1'b0;
     figure_start_cycle = 0;
     figure_start_samples = 0;
     figure_cycles = 0;
     figure_samples = 0;
+    live_target = 0;
+    hold_target = 0;
+    live_peak = 0;
+    live_peak_cycles = 0;
+    hold_cycles = 0;
+    fill_wait_peak = 0;
+    for (int r = 0; r < 4; r++) begin
+      bank_run[r] = 0;
+      for (int c = 0; c < 4; c++) begin
+        sram_run[r][c] = 0;
+      end
+    end
+    sram_run_peak = 0;
+    bank_run_peak = 0;
+    mid_resets = 0;
+    mid_resets_ready = 0;
+    report_rise = 1'b0;
+    ready_fall_edge = 0;
+    valid_fall_edge = 0;
 
     // resets asserted from time zero
-    rst_n = 1'b0;
+    set_rst_n(1'b0);
     presetn = 1'b0;
     cmd_valid = 1'b0;
     cmd_last = 1'b0;
@@ -1073,8 +1381,13 @@ module bittern_mc_tb;
           end
         end
         OP_DRAIN: drain(int'(ops[i][287:256]));
-        OP_CORE_RESET: core_reset(int'(ops[i][271:256]), ops[i][272],
-                                  i + 1 < ops.size() && is_apb_op(ops[i + 1][319:312]));
+        OP_CORE_RESET: begin
+          if (ops[i][287:280] != 8'd0) begin
+            core_reset_between_edges(int'(ops[i][271:256]), int'(ops[i][287:280]), int'(ops[i][295:288]));
+          end else begin
+            core_reset(int'(ops[i][271:256]), ops[i][272], i + 1 < ops.size() && is_apb_op(ops[i + 1][319:312]));
+          end
+        end
         OP_APB_RESET: apb_reset(int'(ops[i][271:256]));
         OP_POLL: apb_poll(ops[i][267:256], ops[i][31:0], ops[i][63:32]);
         OP_FIGURE_START: begin
@@ -1100,6 +1413,13 @@ module bittern_mc_tb;
           cycle_limit = int'(ops[i][287:256]);
           read_beat_limit = int'(ops[i][31:0]);
         end
+        OP_READ_STALL: begin
+          read_stall_end = cycle + int'(ops[i][287:256]);
+        end
+        OP_COVER: begin
+          live_target = int'(ops[i][15:0]);
+          hold_target = int'(ops[i][63:32]);
+        end
         OP_END: break;
         default: fail($sformatf("unknown op %h at stimulus line %0d", ops[i][319:312], i + 1));
       endcase
@@ -1122,6 +1442,13 @@ module bittern_mc_tb;
     // test mode release
     if (test_name == "resets") begin
       check_test_mode_release();
+      check_test_mode_apb_release();
+    end
+
+    $display("probes: live footprints peak %0d for %0d cycles, rd_hold %0d cycles, longest fill wait %0d, longest read run on one SRAM %0d, on one row bank %0d",
+             live_peak, live_peak_cycles, hold_cycles, fill_wait_peak, sram_run_peak, bank_run_peak);
+    if (mid_resets != 0) begin
+      $display("resets between clk edges %0d, with cmd_ready high %0d", mid_resets, mid_resets_ready);
     end
 
     // limits
@@ -1130,6 +1457,17 @@ module bittern_mc_tb;
     end
     if (read_beat_limit != 0 && beats_requested > read_beat_limit) begin
       fail($sformatf("%0d AXI read beats requested, the limit is %0d", beats_requested, read_beat_limit));
+    end
+
+    // coverage targets
+    if (live_peak < live_target) begin
+      fail($sformatf("live footprints peaked at %0d, the case needs %0d", live_peak, live_target));
+    end
+    if (hold_cycles < hold_target) begin
+      fail($sformatf("rd_hold was high in %0d cycles, the case needs %0d", hold_cycles, hold_target));
+    end
+    if (mid_resets != 0 && mid_resets_ready == 0) begin
+      fail($sformatf("cmd_ready was low at every one of the %0d resets between edges", mid_resets));
     end
 
     $display("cycles %0d, commands %0d, beats %0d, samples %0d, beats dropped by reset %0d",

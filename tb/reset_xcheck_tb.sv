@@ -16,11 +16,13 @@ module bittern_mc_xcheck_tb;
   localparam int unsigned APB_RESET_PCLK = 4;
   localparam int unsigned APB_RESET_CLK = 64;
 
-  // The ports gated by the reset pins are judged from the second sample point
-  // in reset. The other outputs wait for the synchronized reset, which reaches
-  // the unit registers at the fifth edge of their clock. A minimum presetn ends
+  // Sample point n in reset comes just before rising edge n after the pin
+  // fell. The ports behind the raw pins are judged from the first one.
+  // cmd_ready and pred_valid may close on the third or the fourth edge, so
+  // they are judged from the fifth. The data outputs wait for the unit
+  // registers, which the leaf resets at the fifth edge. A minimum presetn ends
   // before that, so apb_pslverr is judged only after the release.
-  localparam int unsigned GATED_SETTLE = 2;
+  localparam int unsigned PORT_CLOSE_EDGES = 4;
   localparam int unsigned SYNC_SETTLE = 6;
 
   // RUN LENGTHS
@@ -213,13 +215,19 @@ module bittern_mc_xcheck_tb;
   always @(clk_sample) begin
     if (rst_n === 1'b0) begin
       core_reset_samples = core_reset_samples + 1;
-      if (core_reset_samples >= GATED_SETTLE) begin
+      expect_low("axi_arvalid", axi_arvalid, "core reset");
+      expect_low("axi_rready", axi_rready, "core reset");
+      if (core_reset_samples > PORT_CLOSE_EDGES) begin
         expect_low("cmd_ready", cmd_ready, "core reset");
         expect_low("pred_valid", pred_valid, "core reset");
-        expect_low("axi_arvalid", axi_arvalid, "core reset");
-        expect_low("axi_rready", axi_rready, "core reset");
+      end else if (core_started) begin
+        expect_known("cmd_ready", 64'(cmd_ready), 1, "before it closes in core reset");
+        expect_known("pred_valid", 64'(pred_valid), 1, "before it closes in core reset");
+        if (pred_valid === 1'b1) begin
+          expect_known("pred_data", pred_data, 64, "with pred_valid high in core reset");
+        end
       end
-      if (core_reset_samples >= SYNC_SETTLE) begin
+      if (core_reset_samples >= SYNC_SETTLE || core_started) begin
         expect_known("pred_last", 64'(pred_last), 1, "in core reset");
         expect_known("pred_strb", 64'(pred_strb), 4, "in core reset");
         expect_known("axi_arlen", 64'(axi_arlen), 8, "in core reset");
@@ -248,9 +256,7 @@ module bittern_mc_xcheck_tb;
   always @(pclk_sample) begin
     if (presetn === 1'b0) begin
       apb_reset_samples = apb_reset_samples + 1;
-      if (apb_reset_samples >= GATED_SETTLE) begin
-        expect_low("apb_pready", apb_pready, "register file reset");
-      end
+      expect_low("apb_pready", apb_pready, "register file reset");
     end else begin
       apb_reset_samples = 0;
       if (apb_started) begin
@@ -576,6 +582,28 @@ module bittern_mc_xcheck_tb;
     apb_access(1'b0, ADDR_STATUS, 32'd0);
     $display("STATUS %h", apb_read_data);
     idle(IDLE_CLK);
+
+    // core reset with a beat waiting
+    // pred_ready stays low through the reset, so only the reset can take the
+    // beat off the port. A beat offered after the release counts as extra.
+    @(negedge clk);
+    pred_ready = 1'b0;
+    run_first_command();
+    waited = 0;
+    while (pred_valid !== 1'b1 && waited < BEAT_TIMEOUT) begin
+      @(clk_sample);
+      waited = waited + 1;
+    end
+    if (pred_valid !== 1'b1) begin
+      fail("no beat waiting at the port", $sformatf("waited %0d cycles", waited));
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    hold_core_reset();
+    idle(IDLE_CLK);
+    pred_ready = 1'b1;
+    idle(IDLE_CLK);
+    $display("%0d beats received by clk cycle %0d", beats_received, clk_cycle);
 
     // verdict
     foreach (failure_count[kind]) begin

@@ -14,7 +14,7 @@ SIM_MODELS := $(sort $(wildcard tb/models/*.sv))
 SIM_BENCH := tb/bittern_mc_tb.sv
 
 # RUNS
-SIM_TESTS := basic workload warp obmc edges ring errors config resets random
+SIM_TESTS := basic workload warp obmc edges ring errors config resets random footprints holds
 SIM_ARGS_resets := +verilator+rand+reset+2 +seed=5
 SIM_ARGS_random := +seed=11
 
@@ -39,7 +39,7 @@ SIM_RUN = start=$$(date +%s%N); \
 	verdict=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$$' $(SIM_DIR)/$$name.log | tail -n 1); \
 	result=FAIL; \
 	if [ "$$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $(SIM_DIR)/$$name.log; then result=pass; fi; \
-	printf '%-9s %-4s %7d ms  %s\n' "$$name" "$$result" "$$milliseconds" \
+	printf '%-10s %-4s %7d ms  %s\n' "$$name" "$$result" "$$milliseconds" \
 	  "$$(grep -h -m 1 -e 'BENCH FAIL' -e '^FIGURE cycles' $(SIM_DIR)/$$name.log)"; \
 	[ "$$result" = pass ]
 

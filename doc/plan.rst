@@ -166,15 +166,23 @@ The models fixed these rules, which the RTL follows:
 * Output credits reset to the buffer depth, are taken at the read and
   returned as a beat leaves; a return in the same cycle as a read counts.
 
-Two counterexamples have a targeted bench case: a 64x64 OBMC part with four
-above and four left neighbors on other references, nine footprints that
-nearly fill the ring, with more commands queued behind it (``test=ring``).
-The credit cases are exercised only by the random ``pred_ready`` of most
-runs, without a targeted stall during the no-beat rows. Two have no bench
-case yet: more than 16 live footprints (many 4x4 chroma blocks behind a slow
-AXI response), and ``rd_hold`` with a whole window row on one row bank,
-which needs 2 lanes, where a row takes 8 reads; the bench runs the 4-lane
-design only.
+Each counterexample has a bench case or a reason why it cannot arise:
+
+* A 64x64 OBMC part with four above and four left neighbors on other
+  references, nine footprints that nearly fill the ring, with more commands
+  queued behind it (``test=ring``).
+* ``rd_hold`` arises at 4 lanes too. Window rows above or below the plane
+  read the edge row again, so many reads in a row land on one row bank and a
+  waiting fill reaches its 8-cycle limit (``test=holds`` needs at least 20
+  such cycles). No fill has waited more than 9 cycles in any bench run.
+* More than 16 live footprints cannot arise in the built design, because
+  the footprint generator stops allocating at 16 and the sequencer holds 16.
+  The models check that configuration scaled down (2 live footprints against
+  a count modulo 4, as 16 against 32 in the RTL), and ``test=footprints``
+  holds 16 live footprints for about 4,900 cycles behind a stalled AXI
+  response and a stalled prediction port.
+* The credit cases are exercised only by the random ``pred_ready`` of most
+  runs, without a targeted stall during the no-beat rows.
 
 Pipeline and latency
 --------------------
@@ -353,11 +361,17 @@ In scan shift both clocks run at 10 ns from the same ports.
   three-stage synchronizer in their own domain, and the synchronized reset is
   distributed by a registered tree. Data registers have no reset.
 * While either reset is asserted, the ports behind it accept and offer
-  nothing. ``cmd_ready``, ``axi_arvalid``, ``axi_rready``, ``pred_valid`` and
-  ``apb_pready`` are gated by the raw reset as well as the synchronized one,
-  because the synchronizer and the tree take several cycles and AXI forbids
-  ARVALID during reset. These gates are bounded like other asynchronous
-  inputs.
+  nothing. ``cmd_ready`` and ``pred_valid`` are gated by the synchronized core
+  reset taken at the root of its tree, ahead of the leaf registers, and by
+  the leaf of their own unit. They fall on the ``clk`` edge that raises the
+  root, one cycle before the logic behind them enters reset, and rise on the
+  edge that releases the leaves. Mode decode and reconstruction do not share
+  ``rst_n``, so a change between ``clk`` edges could let their flops disagree
+  about a transfer.
+* ``axi_arvalid``, ``axi_rready`` and ``apb_pready`` are gated by the raw
+  reset pin as well as the synchronized one. Their peers are reset by the
+  same pin (ARESETn and PRESETn by protocol), and AXI forbids ARVALID during
+  reset. These gates are bounded like other asynchronous inputs.
 * Every clock gate is forced on while its domain's synchronized reset is
   asserted, so gated registers with a synchronous reset see clock edges.
 * A core reset alone clears the command queue, footprints, fill and read

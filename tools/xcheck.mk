@@ -51,8 +51,9 @@ xcheck-netlist:
 	  [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/netlist/xcheck.log
 
 # A copy of the RTL whose apb_pslverr register has lost its reset must fail,
-# with apb_pslverr unknown after the release. A pred_valid register without
-# reset is not used here, because pred_ready is high in reset and clears it.
+# with apb_pslverr unknown after the release. The bench's last step holds
+# pred_ready low across a core reset, so a pred_valid register without reset
+# fails it as well (an extra beat), but that copy is not run here.
 XCHECK_FAULT := $(XCHECK_DIR)/fault
 
 xcheck-test:

@@ -243,7 +243,8 @@ module bmc_lane
   logic [8:0]            vsel_s04;                       // {vwarp, vidx}
   logic [8:0]            vsel_s05;
   logic [8:0]            vsel_s06;
-  logic [8:0]            vsel_s07_dup [FILTER_TAPS];     // one copy per tap
+  logic [4:0]            vsel_high_s07_dup [FILTER_TAPS]; // {vwarp, vidx[7:4]}, one copy per tap
+  logic [15:0]           vsel_low_s07_dup [FILTER_TAPS];  // vidx[3:0], one-hot
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -307,8 +308,13 @@ module bmc_lane
     end
   end
 
+  // The low phase bits are decoded a stage ahead of the coefficient table, so
+  // that the table splits into sixteen small ones.
   for (genvar t = 0; t < FILTER_TAPS; t++) begin : g_vsel_copy
-    always_ff @(posedge clk) vsel_s07_dup[t] <= vsel_s06;
+    always_ff @(posedge clk) begin
+      vsel_high_s07_dup[t] <= vsel_s06[8:4];
+      vsel_low_s07_dup[t] <= 16'(1) << vsel_s06[3:0];
+    end
   end
 
   assign idle = !(valid_s04 || valid_s05 || valid_s06 || fire_s07 || fire_s08 || fire_s09 || fire_s10
@@ -461,9 +467,23 @@ module bmc_lane
   logic [CODE_DIGITS-1:0] v_neg_s08;
   logic [FIX_WIDTH-1:0]   v_fix_s08;
 
+  // An OR of the rows that the one-hot low bits select, each a table of the
+  // five high bits. The whole 9-bit table took about 560 ps at SS and was the
+  // worst path of s08, while the copy of the phase into s07 took none.
   for (genvar t = 0; t < FILTER_TAPS; t++) begin : g_v_coef
     filter_code_t code;
-    assign code = vsel_s07_dup[t][8] ? warp_code(vsel_s07_dup[t][7:0]) : subpel_code(vsel_s07_dup[t][6:0]);
+    always_comb begin
+      code = '0;
+      for (int low = 0; low < 16; low++) begin
+        if (vsel_low_s07_dup[t][low]) begin
+          if (vsel_high_s07_dup[t][4]) begin
+            code = code | warp_code({vsel_high_s07_dup[t][3:0], 4'(low)});
+          end else begin
+            code = code | subpel_code({vsel_high_s07_dup[t][2:0], 4'(low)});
+          end
+        end
+      end
+    end
     for (genvar d = TAP_BASE[t]; d < TAP_BASE[t] + TAP_DIGITS[t]; d++) begin : g_digit
       if (DIGIT_ONE[d]) begin : g_one
         always_ff @(posedge clk) v_one_s08[d] <= code[3*d];

@@ -60,7 +60,10 @@ module bmc_axi_rd #(
   logic [7:0] page_left;
   logic [5:0] tile_cap;
   logic [5:0] burst_beats;
+  logic       can_issue;
   logic       issue;
+  logic [4:0] room_kept;
+  logic [4:0] room_taken;
 
   assign page_left = 8'd128 - {1'b0, run_addr[6:0]};
   assign tile_cap = 6'(3 * BURST_TILES) - 6'(run_phase);
@@ -72,7 +75,8 @@ module bmc_axi_rd #(
     end
   end
 
-  assign issue = run_valid && (burst_beats <= {1'b0, room}) && (!axi_arvalid || axi_arready);
+  assign can_issue = run_valid && (burst_beats <= {1'b0, room});
+  assign issue = can_issue && (!axi_arvalid || axi_arready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -96,11 +100,16 @@ module bmc_axi_rd #(
     end
   end
 
+  // Both outcomes of the handshake are summed ahead of it, so that
+  // axi_arready, which arrives 370 ps into the cycle, only selects one.
+  assign room_kept = room + (tile_free ? 5'd3 : 5'd0);
+  assign room_taken = room_kept - burst_beats[4:0];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       room <= 5'(ROOM);
     end else begin
-      room <= room - (issue ? burst_beats[4:0] : 5'd0) + (tile_free ? 5'd3 : 5'd0);
+      room <= issue ? room_taken : room_kept;
     end
   end
 

@@ -72,6 +72,21 @@ module bmc_tile_dec #(
     end
   end
 
+  // ENTRY SELECT
+  // The entry that takes the next beat, one-hot and registered, so that
+  // axi_rvalid, which arrives 370 ps into the cycle, reaches each gate
+  // enable through one AND. Beats fill entry (tile, beat) in the order of
+  // in_tile and in_beat.
+  logic [3*TILE_DEPTH-1:0] entry_next;      // bit 3 * tile + beat
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_next <= (3 * TILE_DEPTH)'(1);
+    end else if (beat_valid) begin
+      entry_next <= {entry_next[3*TILE_DEPTH-2:0], entry_next[3*TILE_DEPTH-1]};
+    end
+  end
+
   for (genvar b = 0; b < 3; b++) begin : g_beat
     for (genvar e = 0; e < TILE_DEPTH; e++) begin : g_entry
       logic entry_clk;
@@ -79,7 +94,7 @@ module bmc_tile_dec #(
 
       bmc_clock_gate u_gate (
         .clk       (clk),
-        .enable    (beat_valid && (in_beat == 2'(b)) && (in_tile == INDEX_BITS'(e))),
+        .enable    (beat_valid && entry_next[3*e+b]),
         .reset     (rst),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)

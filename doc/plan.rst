@@ -217,7 +217,7 @@ It is 17 cycles in every mode, pass and unit.
      - sample shift and column clamp into the lane windows, H coefficients
    * - 5 to 7
      - H partial products and counter levels, remaining levels, carry-propagate
-       add and InterRound0
+       add and InterRound0; low V phase bits decoded one-hot at edge 7
    * - 8
      - V window update, V coefficients
    * - 9 to 11
@@ -531,3 +531,15 @@ synthesized cells with 27,238 flops and 175 clock gates. The outline that
 ``flow/outline.mk``: die 201.31 by 319.68 um, core 196.99 by 315.36 um,
 2.16 um inside the die on every side. After freeze an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
+
+Three changes followed, none of them at the ports' cycle timing or in the
+latency:
+
+* ``cmd_ready`` and ``pred_valid`` are gated by the synchronized core reset
+  instead of the raw pin (review finding D5).
+* The V coefficient table takes the low four phase bits one-hot from s07,
+  because the whole table made s08 the worst filter stage in every routed
+  layout.
+* The AXI master's room count and the beat buffer's gate enables take
+  ``axi_arready`` and ``axi_rvalid`` through one selecting gate, because the
+  paths from those inputs were the worst of the routed rebuild.

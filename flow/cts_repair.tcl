@@ -15,9 +15,11 @@ estimate_parasitics -placement
 # gates of the tile decompressor about 140 ps ahead of their registers, too
 # early for the axi_rvalid enables. Built again against the real budgets, the
 # gates are copied next to their registers. ICG cells are barred from new use
-# by the platform, so the bar is lifted for the copies alone.
-unset_dont_use [get_lib_cells */ICG*]
-clock_tree_synthesis {*}$::env(CTS_ARGS) -useful_skew 120 -clone_clock_gates
+# by the platform, so the bar is lifted for the copies alone, and not for the
+# DC variants: their enable setup is 75 to 85 ps at SS against 41 to 46 ps
+# for ICGx1 to ICGx5, and the axi_rvalid enables missed by 15 ps on them.
+unset_dont_use [get_lib_cells {*/ICGx1_* */ICGx2_* */ICGx3_* */ICGx4_* */ICGx5_*}]
+clock_tree_synthesis {*}$::env(CTS_ARGS) {*}$::env(TREE_ARGS)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -40,18 +42,20 @@ $root setLocation [expr {[$pin_box xMax] + 2 * $dbu}] [$pin_box yMin]
 $root setPlacementStatus PLACED
 global_connect
 detailed_placement
-clock_tree_synthesis -clk_nets clk_sram -max_sink_slew 60
+clock_tree_synthesis -clk_nets clk_sram {*}$::env(SRAM_TREE_ARGS)
 
 # REGISTER TREE DELAY
-# The SRAM view asks for 50 ps of hold at every input. Two buffers between the
-# clock port and the register tree keep the SRAM branch that much further
-# ahead, so that an SRAM input needs at most one hold cell.
+# The SRAM view asks for 50 ps of hold at every input. Three buffers between
+# the clock port and the register tree keep the SRAM branch that much further
+# ahead, so that an SRAM input needs at most one hold cell. With two, 15
+# inputs took two and 1,049 cells padded paths into the SRAMs, while the
+# worst SRAM input still had 307 ps of setup at SS.
 set tree_loads {}
 foreach iterm [[$clock_port getNet] getITerms] {
   if {[$iterm getIoType] eq "INPUT" && [$iterm getInst] ne $root} { lappend tree_loads $iterm }
 }
 set net [$clock_port getNet]
-foreach step {0 1} {
+foreach step {0 1 2} {
   set delay [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clk_registers_delay$step]
   [$delay findITerm A] connect $net
   set net [odb::dbNet_create $block clk_registers$step]
@@ -70,7 +74,7 @@ set_propagated_clock [all_clocks]
 
 # TIMING REPAIR
 set_dont_use $::env(DONT_USE_CELLS)
-set_opt_config -area_per_period 10 -copy_registers off
+set_opt_config {*}$::env(REPAIR_CONFIG)
 estimate_parasitics -placement
 repair_timing_helper
 

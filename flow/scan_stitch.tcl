@@ -39,6 +39,24 @@ proc clock_root {net} {
   return ""
 }
 
+# The clock gate that a clock pin's net comes from, or the clock port where no
+# gate lies on the way.
+proc clock_gate_of {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return [$inst getName] }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 # The flop whose D a flop's QN alone drives, directly or through one
 # inverter or buffer, as in a synchronizer or a plain delay line.
 proc successor_of {inst} {
@@ -90,7 +108,10 @@ foreach inst $flops {
     dict set has_previous $successor 1
   }
 }
-set groups {clk {} pclk {}}
+# Groups are then gathered by clock gate. The tree balances the branches of
+# different gates only coarsely, and every step of a chain from one gate's
+# registers to another's took a hold cell in shift mode (about 8,000 of them).
+set by_gate [dict create]
 set grouped [dict create]
 foreach inst $flops {
   if {[dict exists $has_previous $inst]} continue
@@ -100,13 +121,16 @@ foreach inst $flops {
     dict set grouped $member 1
     set member [expr {[dict exists $next $member] ? [dict get $next $member] : ""}]
   }
-  lassign [[lindex $group 0] getLocation] x y
-  set row [expr {$y / $band}]
-  set key [list $row [expr {$row % 2 ? -$x : $x}]]
-  dict lappend groups [dict get $domain $inst] [list $key $group]
+  set gate [clock_gate_of [[$inst findITerm CLK] getNet]]
+  dict lappend by_gate [list [dict get $domain $inst] $gate] $group
 }
 if {[dict size $grouped] != [llength $flops]} {
   error "[expr {[llength $flops] - [dict size $grouped]}] scan flops lie on a loop of plain delay stages"
+}
+
+proc serpentine_key {x y band} {
+  set row [expr {$y / $band}]
+  return [list $row [expr {$row % 2 ? -$x : $x}]]
 }
 
 proc serpentine {groups} {
@@ -117,11 +141,33 @@ proc serpentine {groups} {
   }}} $groups] { lindex $entry 1 }
 }
 
+# Each gate's groups follow a serpentine of their own, and the gates one
+# through the centres of their registers.
+set gates {clk {} pclk {}}
+dict for {domain_gate members} $by_gate {
+  set entries {}
+  set sum_x 0
+  set sum_y 0
+  foreach group $members {
+    lassign [[lindex $group 0] getLocation] x y
+    lappend entries [list [serpentine_key $x $y $band] $group]
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $members]
+  set key [serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $band]
+  dict lappend gates [lindex $domain_gate 0] [list $key [serpentine $entries]]
+}
+set groups [dict create]
+foreach domain {clk pclk} {
+  dict set groups $domain [concat {*}[serpentine [dict get $gates $domain]]]
+}
+
 # CHAINS
 # Chains 0 to 15 take the flops of clk, split evenly, and chain 16 those of
-# pclk. Each follows a serpentine through the first global placement.
+# pclk, in the order above.
 set chains {}
-set ordered [serpentine [dict get $groups clk]]
+set ordered [dict get $groups clk]
 set total [tcl::mathop::+ 0 {*}[lmap group $ordered { llength $group }]]
 set chain {}
 set count 0
@@ -136,7 +182,7 @@ foreach group $ordered {
 lappend chains $chain
 while {[llength $chains] < $chains_on_clk} { lappend chains {} }
 set chain {}
-foreach group [serpentine [dict get $groups pclk]] { lappend chain {*}$group }
+foreach group [dict get $groups pclk] { lappend chain {*}$group }
 lappend chains $chain
 
 # STITCHING

@@ -18,6 +18,7 @@ endif
 
 include tools/tools.mk
 include tools/layout.mk
+include tools/views.mk
 -include tb/sim.mk
 -include model/cases.mk
 -include model/coef.mk
@@ -251,27 +252,13 @@ $(VIEWS)/%.png: $(BUILD)/%/bittern_mc.def flow/views.tcl
 	@mkdir -p $(VIEWS)
 	DEF_FILE=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/views.tcl > $(VIEWS)/$*.log 2>&1
 
-# HAND-OFF
-# The timing views come from an SDC without set_driving_cell, because a model
-# would count the port driver into every arc of the block.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_RUN = ODB_FILE=$(abspath $(ECO_DIR)/bittern_mc.odb) SDC_FILE=$(abspath $(HANDOFF)/constraints.sdc) OUT=$(abspath $(HANDOFF))
-
-$(HANDOFF)/bittern_mc.gds: $(ECO_DEF) flow/bittern_mc.sdc flow/handoff.tcl flow/timing_setup.tcl
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	grep -v '^set_driving_cell' flow/bittern_mc.sdc > $(HANDOFF)/constraints.sdc
-	$(HANDOFF_RUN) VIEW=abstract $(LAYOUT_CMD) flow/handoff.tcl > $(HANDOFF)/abstract.log 2>&1 || { tail -20 $(HANDOFF)/abstract.log; exit 1; }
-	for corner in slow fast; do \
-	  $(HANDOFF_RUN) VIEW=timing CORNER=$$corner $(LAYOUT_CMD) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
-	done
-	cp $(ECO_DIR)/bittern_mc.gds $@
+include flow/handoff.mk
 
 doc/bittern_mc_layout.png: $(ECO_DEF) flow/views.tcl
 	@mkdir -p $(VIEWS)
 	DEF_FILE=$< IMAGE=$@ WIDTH=400 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/views.tcl > $(VIEWS)/layout.log 2>&1
 
-views: $(VIEWS)/floorplan.png $(VIEWS)/place.png doc/bittern_mc_layout.png $(HANDOFF)/bittern_mc.gds
+views: $(VIEWS)/floorplan.png $(VIEWS)/place.png doc/bittern_mc_layout.png handoff
 
 # CHECKS
 check-place: $(PLACE_DEF)
@@ -307,11 +294,29 @@ equiv: $(ROUTE_DEF)
 	$(call EQUIV_CMD,$(EQUIV_DIR),$(BUILD)/route/bittern_mc.v,$(SYNTH_DIR)/stages,$(RTL_FILES))
 
 # SIGN-OFF
+# Every own check runs even when an earlier one or the command fails, and
+# the target fails at the end if any did. The hand-off comes first, because
+# sign-off compares the committed views with the ones just built.
+# The two netlist simulations take the final netlist from the command line.
+SIGNOFF_STEPS := handoff run-signoff reports reports-test handoff-check handoff-test xcheck views
 signoff: $(ECO_DEF)
-	signoff run signoff/bittern_mc.toml
-	$(MAKE) reports
-	$(MAKE) xcheck xcheck-netlist scan-sim NETLIST=$(ECO_DIR)/bittern_mc.v
-	$(MAKE) views
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	for step in xcheck-netlist scan-sim; do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) $$step NETLIST=$(ECO_DIR)/bittern_mc.v || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the main figures. Six jobs keep a whole run within the machine's memory.
+SIGNOFF_JOBS ?= 6
+run-signoff:
+	signoff run signoff/bittern_mc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-early: $(PLACE_DEF)
 	signoff run signoff/bittern_mc.toml --early $(PLACE_DEF)

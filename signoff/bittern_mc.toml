@@ -9,6 +9,17 @@ gds = "build/flow/eco/bittern_mc.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# HAND-OFF VIEWS
+# The committed abstract and timing models must equal those that make
+# handoff builds from this layout.
+[[rebuilt]]
+committed = "views/bittern_mc.lef"
+built = "build/flow/handoff/bittern_mc.lef"
+
+[[rebuilt]]
+committed = "views/bittern_mc_*.lib"
+built = "build/flow/handoff/bittern_mc_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["flow/bittern_mc.sdc"]

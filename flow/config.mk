@@ -41,10 +41,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # REPAIR
 # The floorplan's timing repair reads the margins too, so they are settings of
-# every stage. Setup repair keeps 60 ps in hand. With 10 ps, stage s08 of the
-# lanes ended 95 ps behind stage s11 after routing, where 80 ps are allowed.
-export SETUP_SLACK_MARGIN = 60
-export HOLD_SLACK_MARGIN = 2
+# every stage. Setup repair keeps 80 ps in hand, so that no filter stage is
+# left far below the others: with 10 ps, stage s08 of the lanes ended 95 ps
+# behind stage s11 after routing, and with 60 ps 75 ps behind, where 80 ps
+# are allowed.
+export SETUP_SLACK_MARGIN = 80
+# Hold repair keeps 10 ps in hand at the fast corner. With 2 ps the routed
+# layout's worst hold was 1.5 ps (AXI read data into the beat buffer) when
+# timed one corner a session, as sign-off times it.
+export HOLD_SLACK_MARGIN = 10
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1

@@ -5,11 +5,12 @@ BITTERN-MC testbench
 cases of the reference model. We wrote it from the interface note alone. It
 instantiates the design once as ``dut``, holds ``scan_en`` and ``scan_in``
 low, and holds ``test_mode`` low outside a short phase of the ``resets`` run.
-Its checks use the ports only, and a few signals inside it are read for
-coverage (see Coverage probes). Each run reads one case from
-``tests/cases/<run>/`` (formats in the verification note), plays its
-stimulus, models the AXI memory, takes the prediction beats and compares
-every beat with the expected one.
+The bench reaches only the ports, so sign-off can build it against the RTL,
+the flat netlists and the mutants alike. A few signals inside the design are
+read for coverage by a separate probe module (see Coverage probes). Each run
+reads one case from ``tests/cases/<run>/`` (formats in the verification
+note), plays its stimulus, models the AXI memory, takes the prediction beats
+and compares every beat with the expected one.
 
 Structure
 ---------
@@ -43,10 +44,10 @@ Structure
      - both
      - check the outputs that must be low in reset, and every change of
        ``cmd_ready`` and ``pred_valid`` as it happens
-   * - coverage probes
+   * - coverage probes (``tb/bittern_mc_probes.sv``, our own runs only)
      - ``clk``
      - count footprints, read holds, fill waits and read runs inside the
-       design
+       design, and check the targets of the cover op at the end
    * - watchdog
      - ``clk``
      - ends a run after 1,000,000 cycles
@@ -198,7 +199,8 @@ Run limits and coverage targets:
   by its cycle, and the accepted AXI bursts must total no more than its
   beats. Both are checked after the quiet spell at the end of the run.
 * When the case has a cover op, the peak of live footprints and the cycles
-  with ``rd_hold`` high must reach its targets (see Coverage probes).
+  with ``rd_hold`` high must reach its targets. The probe module checks them
+  (see Coverage probes), so only ``make sim`` does.
 * A run with resets between edges fails unless ``cmd_ready`` was high at
   the fall of at least one of them, so that its fall is seen as well.
 
@@ -218,9 +220,21 @@ Coverage probes
 ---------------
 
 Two counterexamples of the protocol models need conditions that the ports
-cannot show, so the bench reads these signals at every ``clk`` sample point
-while ``rst_n`` is high. No check depends on them except the targets of a
-cover op.
+cannot show, so we count a few signals inside the design. The probes live in
+``tb/bittern_mc_probes.sv``, whose module ``bittern_mc_probes`` is bound into
+``bittern_mc_tb`` by a bind statement in the same file. The bench never names
+the module. The probes read the design under ``bittern_mc_tb.dut`` by
+absolute hierarchical names, at every ``clk`` sample point of the bench
+(``bittern_mc_tb.clk_sample``) while ``rst_n`` is high after its first
+release. No check depends on them except the targets of a cover op, which the
+bench parses into ``live_target`` and ``hold_target`` and the probes read at
+the end of the run.
+
+Sign-off builds only the files of the bench in ``design.json``, which leaves
+the probe file out, because the synthesized and routed netlists are flat and
+have none of these scopes. Its runs therefore print no ``probes:`` line and
+check no coverage target. ``make sim`` compiles the probe file with the bench
+and checks the targets in every run, and CI runs ``make sim``.
 
 .. list-table::
    :header-rows: 1
@@ -238,9 +252,13 @@ cover op.
      - longest run of consecutive cycles with a read on one SRAM, and on one
        row bank
 
-Every run prints the counts on a ``probes:`` line. The footprint generator
-stops allocating at 16 live footprints, and the window sequencer holds 16
-footprints, so the peak cannot pass 16.
+The probes report from a ``final`` block, after the bench's ``BENCH PASS``
+or ``BENCH FAIL`` line. Every run prints the counts on a ``probes:`` line.
+A missed target adds a line such as ``BENCH FAIL at cycle 19700: rd_hold was
+high in 85 cycles, the case needs 86`` and raises ``$error``, which fails the
+run in ``make sim`` although it comes after ``BENCH PASS``. The footprint
+generator stops allocating at 16 live footprints, and the window sequencer
+holds 16 footprints, so the peak cannot pass 16.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +435,7 @@ A run prints a summary of the case, a line for each reset op, the totals
 (cycles, commands, beats, samples, beats dropped by resets, resets, AXI
 bursts and their beats, and the most bursts outstanding), the figures
 against the run limits when the case has them, ``FIGURE cycles N`` and
-finally ``BENCH PASS``. The workload run also prints ``FIGURE
+then ``BENCH PASS``. In our own build the ``probes:`` line follows it. The workload run also prints ``FIGURE
 samples_per_kcycle N``, the samples of accepted beats times 1000 over the
 cycles between the FIGURE START and FIGURE STOP ops.
 
@@ -425,15 +443,18 @@ Building and running
 --------------------
 
 ``tb/sim.mk`` is included by the top-level Makefile. ``make sim`` builds the
-bench and runs every run, and ``make sim-one TEST=resets`` runs one. A run
-passes when the last line that the bench printed is ``BENCH PASS`` and no
-``BENCH FAIL`` or ``%Error`` appears. Logs are in ``build/tb/<run>.log``.
+bench with the probes and runs every run, and ``make sim-one TEST=resets``
+runs one. A run passes when the last line that the bench printed, not
+counting the ``probes:`` line, is ``BENCH PASS``, the ``probes:`` line is
+there, and no ``BENCH FAIL`` or ``%Error`` appears anywhere in the log. Logs
+are in ``build/tb/<run>.log``, or in the folder that ``SIM_DIR`` names.
 The build is::
 
     verilator --binary --timing -j 4 --assert -Wno-fatal --timescale 1ns/1ps \
       --x-initial unique --x-assign unique --top-module bittern_mc_tb \
       -Irtl/ -Mdir build/tb/obj -o Vbittern_mc_tb \
-      <files of design.json> tb/models/*.sv tb/bittern_mc_tb.sv
+      <files of design.json> tb/models/*.sv tb/bittern_mc_tb.sv \
+      tb/bittern_mc_probes.sv
 
 The unique X options let ``+verilator+rand+reset+2`` randomize the start
 state. The RTL file list comes from ``design.json``, or from ``rtl/`` when
@@ -447,8 +468,11 @@ own models.
 The bench uses no DPI, writes no files and overrides no parameters. It is
 clean under Verilator's ``-Wall`` apart from two rules that the file waives
 with its reason (ZERODLY for the clock delays taken from a plusarg, and
-SYNCASYNCNET for the resets read at sample points). It also runs in a
-four-state simulator, where the unknown-value checks take effect.
+SYNCASYNCNET for the resets read at sample points). ``live_target`` and
+``hold_target`` are waived for UNUSEDSIGNAL where they are declared, because
+only the probes read them. The bench and the probe file are clean under
+``-Wall``, alone or together. The bench also runs in a four-state
+simulator, where the unknown-value checks take effect.
 
 Seeing the checks fail
 ----------------------
@@ -544,6 +568,13 @@ the RTL or of a case in a scratch folder, with ``rtl/`` left as it is.
    * - the blocks inside the plane described above, with a target of 20
        ``rd_hold`` cycles
      - ``rd_hold was high in 0 cycles, the case needs 20``
+   * - the ``holds`` case with its target raised from 20 to 86 ``rd_hold``
+       cycles, after the probes moved to their own file
+     - ``rd_hold was high in 85 cycles, the case needs 86``, printed after
+       ``BENCH PASS``, and ``make sim-one`` fails
+   * - the ``footprints`` case with its target raised from 16 to 17 live
+       footprints, likewise
+     - ``live footprints peaked at 16, the case needs 17``
 
 Known gaps
 ----------
@@ -565,7 +596,9 @@ Known gaps
   ``pred_valid`` with a waiting beat is checked to stay up until the third
   edge.
 * The probes name signals inside the design, so a renamed signal breaks the
-  build of the bench.
+  build of ``make sim``. Sign-off's build of the bench is not affected.
+* The coverage targets are checked only by ``make sim`` on the RTL. Sign-off's
+  runs on the netlists and the mutants do not check them.
 
 Reset X check
 -------------

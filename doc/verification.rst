@@ -168,7 +168,8 @@ in order by one stimulus thread.
      - cover
      - targets that the run must reach by its end: data[15:0] the peak of
        live footprints, data[63:32] the ``clk`` cycles with ``rd_hold``
-       high (0 means no target)
+       high (0 means no target). The testbench's coverage probes check
+       them in ``make sim``, and sign-off's runs ignore them
    * - 0x0E
      - read stall
      - every AXI read beat is held back for arg[31:0] ``clk`` cycles from

@@ -1182,56 +1182,15 @@ module bittern_mc_tb;
   int unsigned read_beat_limit;
   int unsigned finish_cycle;                           // the last expected beat has arrived
 
-  // COVERAGE PROBES
-  // Signals inside the design are read for coverage only: the footprint
-  // generator's count of footprints allocated and not released, the tile
-  // buffer's read hold and fill waits, and the read requests. A case can set
-  // targets for the live footprints and the hold cycles, and a run that misses
-  // one fails.
+  // COVERAGE TARGETS
+  // The probes that count against these targets read signals inside the
+  // design, so they sit in a module of their own (tb/bittern_mc_probes.sv)
+  // that our simulation binds in. Sign-off builds this file alone, also on
+  // flat netlists, and the targets are then not checked.
+  /* verilator lint_off UNUSEDSIGNAL */
   int unsigned live_target;                            // 0 when the case sets none
   int unsigned hold_target;
-  int unsigned live_peak;
-  int unsigned live_peak_cycles;                       // cycles spent at the peak
-  int unsigned hold_cycles;
-  int unsigned fill_wait_peak;
-  int unsigned sram_run[4][4];                         // consecutive cycles with a read on each SRAM
-  int unsigned sram_run_peak;
-  int unsigned bank_run[4];                            // and on each row bank
-  int unsigned bank_run_peak;
-
-  always @(clk_sample) begin
-    if (rst_n === 1'b1 && core_released) begin
-      if (int'(dut.u_footprint.release_count) > live_peak) begin
-        live_peak = int'(dut.u_footprint.release_count);
-        live_peak_cycles = 0;
-      end
-      if (int'(dut.u_footprint.release_count) == live_peak) begin
-        live_peak_cycles = live_peak_cycles + 1;
-      end
-      if (dut.rd_hold === 1'b1) begin
-        hold_cycles = hold_cycles + 1;
-      end
-      for (int r = 0; r < 4; r++) begin
-        if (dut.u_tile_buf.pend_valid[r] === 1'b1 && int'(dut.u_tile_buf.pend_wait[r]) + 1 > fill_wait_peak) begin
-          fill_wait_peak = int'(dut.u_tile_buf.pend_wait[r]) + 1;
-        end
-        if (dut.rd_req === 1'b1 && int'(dut.rd_row_bank) == r) begin
-          bank_run[r] = bank_run[r] + 1;
-          bank_run_peak = bank_run[r] > bank_run_peak ? bank_run[r] : bank_run_peak;
-        end else begin
-          bank_run[r] = 0;
-        end
-        for (int c = 0; c < 4; c++) begin
-          if (dut.rd_req === 1'b1 && int'(dut.rd_row_bank) == r && dut.rd_cb_en[c] === 1'b1) begin
-            sram_run[r][c] = sram_run[r][c] + 1;
-            sram_run_peak = sram_run[r][c] > sram_run_peak ? sram_run[r][c] : sram_run_peak;
-          end else begin
-            sram_run[r][c] = 0;
-          end
-        end
-      end
-    end
-  end
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // THROUGHPUT WINDOW
   bit          figure_open;
@@ -1296,18 +1255,6 @@ module bittern_mc_tb;
     figure_samples = 0;
     live_target = 0;
     hold_target = 0;
-    live_peak = 0;
-    live_peak_cycles = 0;
-    hold_cycles = 0;
-    fill_wait_peak = 0;
-    for (int r = 0; r < 4; r++) begin
-      bank_run[r] = 0;
-      for (int c = 0; c < 4; c++) begin
-        sram_run[r][c] = 0;
-      end
-    end
-    sram_run_peak = 0;
-    bank_run_peak = 0;
     mid_resets = 0;
     mid_resets_ready = 0;
     report_rise = 1'b0;
@@ -1445,8 +1392,6 @@ module bittern_mc_tb;
       check_test_mode_apb_release();
     end
 
-    $display("probes: live footprints peak %0d for %0d cycles, rd_hold %0d cycles, longest fill wait %0d, longest read run on one SRAM %0d, on one row bank %0d",
-             live_peak, live_peak_cycles, hold_cycles, fill_wait_peak, sram_run_peak, bank_run_peak);
     if (mid_resets != 0) begin
       $display("resets between clk edges %0d, with cmd_ready high %0d", mid_resets, mid_resets_ready);
     end
@@ -1459,13 +1404,7 @@ module bittern_mc_tb;
       fail($sformatf("%0d AXI read beats requested, the limit is %0d", beats_requested, read_beat_limit));
     end
 
-    // coverage targets
-    if (live_peak < live_target) begin
-      fail($sformatf("live footprints peaked at %0d, the case needs %0d", live_peak, live_target));
-    end
-    if (hold_cycles < hold_target) begin
-      fail($sformatf("rd_hold was high in %0d cycles, the case needs %0d", hold_cycles, hold_target));
-    end
+    // resets between edges
     if (mid_resets != 0 && mid_resets_ready == 0) begin
       fail($sformatf("cmd_ready was low at every one of the %0d resets between edges", mid_resets));
     end

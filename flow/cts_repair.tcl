@@ -45,17 +45,18 @@ detailed_placement
 clock_tree_synthesis -clk_nets clk_sram {*}$::env(SRAM_TREE_ARGS)
 
 # REGISTER TREE DELAY
-# The SRAM view asks for 50 ps of hold at every input. Three buffers between
+# The SRAM view asks for 50 ps of hold at every input. Four buffers between
 # the clock port and the register tree keep the SRAM branch that much further
 # ahead, so that an SRAM input needs at most one hold cell. With two, 15
 # inputs took two and 1,049 cells padded paths into the SRAMs, while the
-# worst SRAM input still had 307 ps of setup at SS.
+# worst SRAM input still had 307 ps of setup at SS; with three and a hold
+# margin of 10 ps, 5 address inputs took two.
 set tree_loads {}
 foreach iterm [[$clock_port getNet] getITerms] {
   if {[$iterm getIoType] eq "INPUT" && [$iterm getInst] ne $root} { lappend tree_loads $iterm }
 }
 set net [$clock_port getNet]
-foreach step {0 1 2} {
+foreach step {0 1 2 3} {
   set delay [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clk_registers_delay$step]
   [$delay findITerm A] connect $net
   set net [odb::dbNet_create $block clk_registers$step]
@@ -68,6 +69,46 @@ foreach iterm $tree_loads {
   $iterm disconnect
   $iterm connect $net
 }
+global_connect
+detailed_placement
+set_propagated_clock [all_clocks]
+
+# USEFUL SKEW IN THE FILTER LANES
+# On the rebuilt layout the lanes' stage slacks spread over 84 ps, where 80
+# are allowed: s06 and s07 stood near the 80 ps repair margin, s09 and s11
+# near 150 ps. One buffer (about 20 ps at SS) delays the clock of the H
+# results of s07, the V coefficients and window of s08, and the registers of
+# s10, so that s07, s08 and s10 gain what s09 and s11 give up. The paths that
+# the delayed registers launch in s08 have over 300 ps to spare.
+set lane_groups [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  # Brackets in the names are escaped.
+  if {![regexp {^g_lane\\?\[[0-9]+\\?\]\.u_lane\.(h_s07|v_(one|two|neg|fix)_s08|window_s08|[a-z_]+_s10)(\\?\[|\$|\.)} [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  dict lappend lane_groups [[$clock_pin getNet] getName] $clock_pin
+}
+set index 0
+dict for {net_name pins} $lane_groups {
+  set skew_buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] clk_lane_skew$index]
+  [$skew_buffer findITerm A] connect [$block findNet $net_name]
+  set skew_net [odb::dbNet_create $block clk_lane_skew$index]
+  $skew_net setSigType CLOCK
+  [$skew_buffer findITerm Y] connect $skew_net
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $skew_net
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $skew_buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $skew_buffer setPlacementStatus PLACED
+  incr index
+}
+puts "cts_repair: [tcl::mathop::+ 0 {*}[lmap pins [dict values $lane_groups] { llength $pins }]] lane registers on $index delayed clock nets"
 global_connect
 detailed_placement
 set_propagated_clock [all_clocks]

@@ -15,6 +15,10 @@ proc summary {label} {
 }
 
 # FINDINGS
+# Hold is mended up to a floor of 5 ps at FF. The flow's hold repair works on
+# the wires of global routing, and detailed routing took up to 7 ps of its
+# 10 ps margin back, on the AXI read data into the beat buffer.
+set hold_floor 5.0
 lassign [summary before] setup hold electrical
 report_checks -path_delay max -scene slow -group_path_count 10 > $out/setup_before.txt
 report_checks -path_delay min -scene fast -group_path_count 10 > $out/hold_before.txt
@@ -24,7 +28,7 @@ puts $report "before_setup_wns_ps [format %.1f $setup]"
 puts $report "before_hold_wns_ps [format %.1f $hold]"
 puts $report "before_electrical $electrical"
 
-if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+if {$setup >= 0 && $hold >= $hold_floor && $electrical == 0} {
   puts $report "changed 0"
   close $report
   puts "eco: nothing to mend"
@@ -44,8 +48,29 @@ if {$electrical} {
 if {$setup < 0} {
   repair_timing -setup -setup_margin 2
 }
-if {[worst_slack -min -scene fast] < 0} {
-  repair_timing -hold -hold_margin 2
+
+# HOLD AT THE INPUT PORTS
+# An input whose hold paths fall below the floor gets one buffer behind its
+# port buffer, shared by all its loads. The repair pads every load instead:
+# it put 563 cells on the 13 endpoints below 5 ps, on AXI read data, each
+# bit of which feeds 15 beat buffer entries.
+set block [ord::get_db_block]
+set padded {}
+foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_floor -group_path_count 10000 -endpoint_path_count 1] {
+  set start [get_full_name [get_property $path_end startpoint]]
+  if {[string first / $start] < 0 && $start ni $padded} { lappend padded $start }
+}
+foreach port $padded {
+  set port_buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  if {![string match BUF* [[$port_buffer getMaster] getName]]} continue
+  # The port buffer is kept untouched, so the new one takes its loads.
+  set net [get_nets [string map {[ \\[ ] \\]} [[[$port_buffer findITerm Y] getNet] getName]]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins -of_objects $net -filter "direction == input"]
+}
+puts "eco: [llength $padded] input ports padded"
+
+if {[worst_slack -min -scene fast] < $hold_floor} {
+  repair_timing -hold -hold_margin $hold_floor
 }
 detailed_placement
 global_route -end_incremental

@@ -5,7 +5,7 @@
 # Clock tree: the stock CTS step, the register tree built again against the
 # port budgets, and the SRAM branch.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60 -max_sink_slew 60
-export TREE_ARGS = -useful_skew 120 -clone_clock_gates
+export TREE_ARGS = -useful_skew 120
 export SRAM_TREE_ARGS = -max_sink_slew 60
 
 # Timing repair: the price in area per ps, and registers kept one to one with

@@ -13,11 +13,13 @@ estimate_parasitics -placement
 # TREE AGAIN
 # The first tree saw port budgets from the clock source, and left the clock
 # gates of the tile decompressor about 140 ps ahead of their registers, too
-# early for the axi_rvalid enables. Built again against the real budgets, the
-# gates are copied next to their registers. ICG cells are barred from new use
-# by the platform, so the bar is lifted for the copies alone, and not for the
-# DC variants: their enable setup is 75 to 85 ps at SS against 41 to 46 ps
-# for ICGx1 to ICGx5, and the axi_rvalid enables missed by 15 ps on them.
+# early for the axi_rvalid enables. The tree is built again against the real
+# budgets. The builder sizes the gates, which the platform bars from new use,
+# so the bar is lifted for the plain sizes and not for the DC variants: their
+# enable setup is 75 to 85 ps at SS against 41 to 46 ps for ICGx1 to ICGx5,
+# and the axi_rvalid enables missed by 15 ps on them. The gates are not
+# copied, since the beat buffer's enables pass one AND, and the equivalence
+# proof finds no partner in the RTL for a copy.
 unset_dont_use [get_lib_cells {*/ICGx1_* */ICGx2_* */ICGx3_* */ICGx4_* */ICGx5_*}]
 clock_tree_synthesis {*}$::env(CTS_ARGS) {*}$::env(TREE_ARGS)
 set_dont_use $::env(DONT_USE_CELLS)

@@ -92,7 +92,7 @@ foreach inst [$block getInsts] {
 }
 set index 0
 dict for {net_name pins} $lane_groups {
-  set skew_buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] clk_lane_skew$index]
+  set skew_buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] clk_lane_skew_buffer$index]
   [$skew_buffer findITerm A] connect [$block findNet $net_name]
   set skew_net [odb::dbNet_create $block clk_lane_skew$index]
   $skew_net setSigType CLOCK

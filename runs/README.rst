@@ -92,6 +92,28 @@ router's and the deck's markers.
      - 20,670
      - 70%
      - 128,103
+   * - r05 (clean rebuild of r04's commit)
+     - a74f58ecbe93
+     - GDS
+     - -0.8 (route stage)
+     - -0.8
+     - +2.9 (route stage)
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - r06 (clean checkout, sign-off)
+     - 478caaa26b47
+     - GDS
+     - +56.1
+     - 0.0
+     - +3.9
+     - 0
+     - 0
+     - 19,777
+     - 67.3%
+     - 113,034
 
 Records:
 
@@ -105,3 +127,10 @@ Records:
 * ``r04_first_route.rst``: the clock tree built against the port budgets, the
   SRAM branch, the setup margin that the stage spread needs, routing without
   overflow, and the first whole sign-off run.
+* ``r05_repeatable_flow.rst``: two builds of r04's commit from empty build
+  folders, the stage where r04 parted from them and why, and the stamps that
+  make a rebuild repeat its layout.
+* ``r06_closure.rst``: the burn-down from the clean rebuild to the signed-off
+  layout by class (setup at the AXI inputs, filter stage balance, hold at
+  FF, hold cells), the first whole run of the series, and the final
+  ``make signoff`` from a clean checkout.

@@ -73,8 +73,7 @@ from every clocked input to its clock, and a clock-to-output arc to every
 clocked output. At SS the setup of ``cmd_valid``, ``axi_rvalid`` and
 ``pred_ready`` and the clock-to-output of ``pred_valid`` and ``axi_arvalid``
 must agree with the block's own timing of the same paths within 5 ps, at
-20 ps slews and a 2 fF load. In the development build of the current layout
-they agree within 0.25 ps. ``make handoff-test`` damages copies of the
+20 ps slews and a 2 fF load, and they did on the release layout. ``make handoff-test`` damages copies of the
 abstract and the SS model in eight ways, and each copy must fail a check.
 
 ``make views-commit`` copies the abstract and both models to ``views/``
@@ -267,6 +266,6 @@ estimates:
 
 * the timing of paths to and from the SRAMs at SS and FF, where the model's
   delays are derated by 10%;
-* the power, 177 mW at the workload's activity in the development build of
-  the current layout, of which 126 mW is the SRAMs';
-* the static drop, 2.23% on VDD and 2.16% on VSS in the same build.
+* the power, 176.4 mW at the workload's activity in the sign-off of the
+  release layout (run r06);
+* the static drop, within the 3% per rail in the same run.

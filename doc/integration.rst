@@ -267,5 +267,5 @@ estimates:
 * the timing of paths to and from the SRAMs at SS and FF, where the model's
   delays are derated by 10%;
 * the power, 176.4 mW at the workload's activity in the sign-off of the
-  release layout (run r06);
-* the static drop, within the 3% per rail in the same run.
+  release layout (run r07), of which 125.4 mW is the SRAMs';
+* the static drop, 2.38% (16.7 mV) in the same run.

@@ -134,3 +134,6 @@ Records:
   layout by class (setup at the AXI inputs, filter stage balance, hold at
   FF, hold cells), the first whole run of the series, and the final
   ``make signoff`` from a clean checkout.
+* ``r07_release.rst``: the release run on the layout of r06, its closing
+  lines, the hand-off manifest and the sign-off figures;
+  ``r07_stage_report.txt`` is that build's stage report.

@@ -1,10 +1,19 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
+# Words: output folder, netlist, synthesis stages, and then either the RTL
+# files or --netlist and a golden netlist. A golden netlist is the step of a
+# proof in two steps, where the netlist is proved equal to a synthesized
+# netlist that a run of its own proves equal to the RTL.
 out=$(realpath -m "$1")
 netlist=$(realpath "$2")
 synth_stages=$(realpath -m "$3")
 shift 3
+golden_netlist=""
+if [ "${1:-}" = "--netlist" ]; then
+  golden_netlist=$(realpath "$2")
+  shift 2
+fi
 nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 libs=()
@@ -26,12 +35,15 @@ for lib in "${libs[@]}"; do lib_words+=(--lib "$lib"); done
 folders=()
 for folder in $(for source in "$@"; do dirname "$source"; done | sort -u); do folders+=(-y "$folder"); done
 
-gatesyn ref --top bittern_mc "${lib_words[@]}" --remove-port scan_out \
-  --findings "$out/in/findings.txt" -o "$out/in/ref.v" "${folders[@]}" "$@" > "$out/ref.log" 2>&1 \
-  || { tail -20 "$out/ref.log"; exit 1; }
+if [ -z "$golden_netlist" ]; then
+  gatesyn ref --top bittern_mc "${lib_words[@]}" --remove-port scan_out \
+    --findings "$out/in/findings.txt" -o "$out/in/ref.v" "${folders[@]}" "$@" > "$out/ref.log" 2>&1 \
+    || { tail -20 "$out/ref.log"; exit 1; }
+fi
 
-# The copy of the netlist keeps scan_out as an inner wire.
-python3 - "$netlist" "$out/in/net.v" <<'EOF'
+# The copies of the netlists keep scan_out as an inner wire.
+strip_scan_out() {
+  python3 - "$1" "$2" <<'EOF'
 import re
 import sys
 
@@ -44,9 +56,19 @@ if count != 1:
     sys.exit("eqcheck.sh: no declaration of scan_out in the netlist")
 open(sys.argv[2], "w").write(text)
 EOF
+}
+
+strip_scan_out "$netlist" "$out/in/net.v"
+golden_paths="['in/ref.v', 'in/ref.v.boxes']"
+candidate_paths="['in/net.v', 'in/ref.v.boxes']"
+if [ -n "$golden_netlist" ]; then
+  strip_scan_out "$golden_netlist" "$out/in/golden.v"
+  golden_paths="['in/golden.v']"
+  candidate_paths="['in/net.v']"
+fi
 
 hints=""
-if [ -d "$synth_stages" ]; then
+if [ -z "$golden_netlist" ] && [ -d "$synth_stages" ]; then
   cp -r "$synth_stages" "$out/in/stages"
   hints="hints: ['in/stages']"
 fi
@@ -54,7 +76,7 @@ fi
 # Where the RTL can read past the end of a vector or leaves a net undriven,
 # the reference holds an x, and the netlist may give any value there.
 golden_x=free
-if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$out/in/findings.txt"; then
+if [ -z "$golden_netlist" ] && grep -Eq '^(x|undriven|full_case|parallel_case) ' "$out/in/findings.txt"; then
   golden_x=dont_care
 fi
 
@@ -62,8 +84,8 @@ lib_list=$(printf "'%s', " "${libs[@]}")
 # Scan is compared in functional mode, with scan_en held low.
 cat > "$out/job.yaml" <<EOF
 input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+  - $golden_paths
+  - $candidate_paths
 verilog_design1_top: 'bittern_mc'
 verilog_design2_top: 'bittern_mc'
 liberty_files: [${lib_list%, }]

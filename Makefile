@@ -18,6 +18,7 @@ endif
 
 include tools/tools.mk
 include tools/layout.mk
+include tools/eco.mk
 include tools/views.mk
 -include tb/sim.mk
 -include model/cases.mk
@@ -28,7 +29,7 @@ include tools/views.mk
 
 .PHONY: all synth synth-lanes2 floorplan place cts route final eco views ci signoff signoff-early \
         reports report-timing reports-test check-route check-route-test \
-        check-place check-place-test check-floorplan check-floorplan-test equiv clean FORCE
+        check-place check-place-test check-floorplan check-floorplan-test equiv run-signoff clean FORCE
 
 all: place views
 
@@ -204,6 +205,15 @@ $(ECO_DEF): $(STAMPS)/eco
 
 eco: $(ECO_DEF)
 
+include eco/eco.mk
+
+# FINAL LAYOUT
+# Reports, hand-off, pictures and sign-off take the layout of release 1.1,
+# the functional ECO on the 1.0 layout.
+LAYOUT_DIR := $(RLAST_DIR)
+LAYOUT_DEF := $(RLAST_DEF)
+SIGNOFF_CONFIG := $(RLAST_CONFIG)
+
 # REPORTS
 # Our own reports time the final layout once for each mode and corner, two
 # sessions at a time, and the checks read them.
@@ -211,9 +221,9 @@ REPORTS := $(BUILD)/reports
 REPORT_SCENES := func_slow func_fast shift_slow shift_fast
 REPORT_THREADS := 4
 
-$(REPORTS)/%/summary.tsv: $(ECO_DEF) flow/bittern_mc.sdc flow/timing_report.tcl flow/timing_setup.tcl
+$(REPORTS)/%/summary.tsv: $(LAYOUT_DEF) flow/bittern_mc.sdc flow/timing_report.tcl flow/timing_setup.tcl
 	@mkdir -p $(REPORTS)
-	ODB_FILE=$(abspath $(ECO_DIR)/bittern_mc.odb) SDC_FILE=$(abspath flow/bittern_mc.sdc) \
+	ODB_FILE=$(abspath $(LAYOUT_DIR)/bittern_mc.odb) SDC_FILE=$(abspath flow/bittern_mc.sdc) \
 	  MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) OUT=$(abspath $(REPORTS)/$*) \
 	  $(call LAYOUT_CMD_AT,$(REPORT_THREADS)) flow/timing_report.tcl > $(REPORTS)/$*.log 2>&1 || { tail -20 $(REPORTS)/$*.log; exit 1; }
 
@@ -224,15 +234,15 @@ reports:
 	status=0; \
 	$(PYTHON) flow/check_stages.py $(REPORTS)/func_slow/endpoints.tsv --out $(REPORTS)/stages.txt || status=1; \
 	$(PYTHON) flow/check_clones.py $(REPORTS)/func_slow/fanout.tsv --out $(REPORTS)/clones.txt || status=1; \
-	$(PYTHON) flow/check_slvt.py $(ECO_DIR)/bittern_mc.v --out $(REPORTS)/slvt.txt || status=1; \
-	$(PYTHON) flow/check_utilization.py $(ECO_DEF) $(OUTLINE) --out $(REPORTS)/utilization.txt || status=1; \
+	$(PYTHON) flow/check_slvt.py $(LAYOUT_DIR)/bittern_mc.v --out $(REPORTS)/slvt.txt || status=1; \
+	$(PYTHON) flow/check_utilization.py $(LAYOUT_DEF) $(OUTLINE) --out $(REPORTS)/utilization.txt || status=1; \
 	$(PYTHON) flow/check_clocks.py $(addprefix $(REPORTS)/,$(REPORT_SCENES)) --sdc flow/bittern_mc.sdc \
 	  --out $(REPORTS)/clocks.txt || status=1; \
 	exit $$status
 
 # Damaged copies of the reports, the netlist and the layout must fail every check.
 reports-test:
-	$(PYTHON) flow/test_checks.py $(REPORTS) $(ECO_DIR) $(OUTLINE) flow/bittern_mc.sdc
+	$(PYTHON) flow/test_checks.py $(REPORTS) $(LAYOUT_DIR) $(OUTLINE) flow/bittern_mc.sdc
 
 check-route: $(ROUTE_DEF)
 	$(PYTHON) flow/check_route.py $(BUILD)/route/timing.txt $(BUILD)/route/route_summary.txt signoff/pending
@@ -254,7 +264,7 @@ $(VIEWS)/%.png: $(BUILD)/%/bittern_mc.def flow/views.tcl
 
 include flow/handoff.mk
 
-doc/bittern_mc_layout.png: $(ECO_DEF) flow/views.tcl
+doc/bittern_mc_layout.png: $(LAYOUT_DEF) flow/views.tcl
 	@mkdir -p $(VIEWS)
 	DEF_FILE=$< IMAGE=$@ WIDTH=400 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/views.tcl > $(VIEWS)/layout.log 2>&1
 
@@ -294,37 +304,49 @@ equiv: $(ROUTE_DEF)
 	$(call EQUIV_CMD,$(EQUIV_DIR),$(BUILD)/route/bittern_mc.v,$(SYNTH_DIR)/stages,$(RTL_FILES))
 
 # SIGN-OFF
-# Every own check runs even when an earlier one or the command fails, and
+# make signoff builds 1.0 and its functional ECO from a clean checkout, runs
+# the command on the ECO's configuration and every own check on the ECO's
+# layout. Every step runs even when an earlier one or the command fails, and
 # the target fails at the end if any did. The hand-off comes first, because
-# sign-off compares the committed views with the ones just built.
-# The two netlist simulations take the final netlist from the command line.
-SIGNOFF_STEPS := handoff run-signoff reports reports-test handoff-check handoff-test xcheck views
-signoff: $(ECO_DEF)
+# sign-off compares the committed views with the ones just built. The
+# four-state reset check runs on the patched RTL, and the two netlist
+# simulations take the final netlist from the command line.
+SIGNOFF_STEPS := handoff run-signoff reports reports-test handoff-check handoff-test rlast-sim-test views
+signoff: $(LAYOUT_DEF)
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
+	echo "signoff: xcheck"; \
+	$(MAKE) xcheck XCHECK_RTL="$(RLAST_RTL_FILES)" || failed="$$failed xcheck"; \
 	for step in xcheck-netlist scan-sim; do \
 	  echo "signoff: $$step"; \
-	  $(MAKE) $$step NETLIST=$(ECO_DIR)/bittern_mc.v || failed="$$failed $$step"; \
+	  $(MAKE) $$step NETLIST=$(LAYOUT_DIR)/bittern_mc.v || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the main figures. Six jobs keep a whole run within the machine's memory.
+# SIGNOFF_CONFIG=signoff/bittern_mc.toml runs the 1.0 configuration on its
+# own layout.
 SIGNOFF_JOBS ?= 6
-run-signoff:
-	signoff run signoff/bittern_mc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+run-signoff: $(RLAST_SRC)/stamp
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-early: $(PLACE_DEF)
 	signoff run signoff/bittern_mc.toml --early $(PLACE_DEF)
 
-# Fragments add their own tests to CI_EXTRA.
+# Fragments add their own tests to CI_EXTRA. CI judges release 1.1: the
+# bench, coverage and mutants on the patched RTL, the flow through the ECO,
+# and the ECO's netlist proved equal to the patched RTL.
+CI_EXTRA := $(filter-out sim,$(CI_EXTRA)) rlast-sim rlast-sim-test
 ci:
 	signoff validate signoff/bittern_mc.toml
-	signoff run signoff/bittern_mc.toml --only lock,design,bench,mutants,coverage -j 12
+	signoff validate $(RLAST_CONFIG)
+	$(MAKE) rlast-src
+	signoff run $(RLAST_CONFIG) --only lock,design,bench,mutants,coverage -j 12
 	$(MAKE) place
 	$(MAKE) check-place
 	$(MAKE) check-place-test
@@ -333,8 +355,9 @@ ci:
 	$(MAKE) signoff-early
 	$(MAKE) check-route
 	$(MAKE) check-route-test
-	$(MAKE) equiv
-	$(if $(strip $(CI_EXTRA)),$(MAKE) $(CI_EXTRA))
+	$(MAKE) rlast
+	$(MAKE) rlast-equiv
+	$(if $(strip $(CI_EXTRA)),$(MAKE) $(CI_EXTRA) XCHECK_RTL="$(RLAST_RTL_FILES)")
 
 clean:
 	rm -rf $(BUILD)

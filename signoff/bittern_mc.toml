@@ -9,16 +9,8 @@ gds = "build/flow/eco/bittern_mc.gds"
 [[macro]]
 name = "fakeram_256x128"
 
-# HAND-OFF VIEWS
-# The committed abstract and timing models must equal those that make
-# handoff builds from this layout.
-[[rebuilt]]
-committed = "views/bittern_mc.lef"
-built = "build/flow/handoff/bittern_mc.lef"
-
-[[rebuilt]]
-committed = "views/bittern_mc_*.lib"
-built = "build/flow/handoff/bittern_mc_*.lib"
+# The committed hand-off views are those of release 1.1, which its own
+# configuration, signoff/bittern_mc_rlast.toml, compares with the built ones.
 
 [[mode]]
 name = "func"

@@ -1,0 +1,1 @@
+u_axi_rd.err_axi

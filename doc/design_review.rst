@@ -6,7 +6,7 @@ concrete cases through it: area and pins against the floorplan, timing
 budgets, clocks and resets, and the design's own hazards. Each finding below
 was fixed in the plan before the RTL was written, and each names the test or
 run that covers it. Findings D1 to D5 come from a second reading of the plan.
-D5 was fixed after RTL freeze.
+D5 was fixed after RTL freeze, and E1 in release 1.1, as a functional ECO.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +138,18 @@ D5 was fixed after RTL freeze.
        APB keep the raw gate, since their peers share the reset pin.
      - ``test=resets``: ``rst_n`` falls and rises between ``clk`` edges in
        mid-traffic, and both signals are watched between edges.
+   * - E1
+     - The master counted the beats of each burst and never read
+       ``axi_rlast``. A burst that the interconnect ended one beat early or
+       late was taken silently, every later beat landed in the wrong
+       beat-buffer entry, and the frame decoded to wrong samples with the
+       ``AXI`` flag of ``STATUS`` clear.
+     - high
+     - From release 1.1 the master keeps the length of every outstanding
+       burst, compares ``axi_rlast`` on every beat with its own count, and
+       sets the ``AXI`` flag on a mismatch. The beat is still placed by the
+       count. Built as a functional ECO on the 1.0 layout.
+     - ``test=rlast`` (release 1.1 bench): last flags one beat early and
+       missing in bursts of 1, 2 and 3 beats, clean bursts after each,
+       ``STATUS`` read before and after every fault, and a core reset in
+       mid-burst. It fails on the 1.0 RTL.

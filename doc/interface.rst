@@ -396,6 +396,14 @@ once the burst's address was accepted.
 A beat with ``axi_rresp`` other than OKAY sets the ``AXI`` error flag, and
 its tile is decoded as a malformed tile.
 
+From release 1.1 the master also checks ``axi_rlast``. It keeps the length of
+every burst that it has issued and not yet received, counts the beats of the
+oldest one, and compares ``axi_rlast`` on every read beat with that count. A
+beat whose last flag is high before the burst's last beat, or low on it, sets
+the ``AXI`` error flag. The beat is still taken where the master's own count
+places it, so the beats that follow keep their order and their tiles decode
+as usual. Release 1.0 ignores ``axi_rlast``.
+
 Reference frames in memory
 --------------------------
 

@@ -543,3 +543,45 @@ latency:
 * The AXI master's room count and the beat buffer's gate enables take
   ``axi_arready`` and ``axi_rvalid`` through one selecting gate, because the
   paths from those inputs were the worst of the routed rebuild.
+
+Release 1.1: last-beat check
+----------------------------
+
+Release 1.0 counts the beats of each burst and never reads ``axi_rlast``, so a
+burst that the interconnect or a memory controller ends early or late is taken
+silently. Every later beat then lands in the wrong beat-buffer entry and the
+frame decodes to wrong samples with no error flag. Release 1.1 checks the flag
+as the interface note describes.
+
+The AXI master keeps a store of burst lengths, written in the cycle after each
+burst is issued and read in issue order. An entry holds the burst's beats
+minus one in 2 bits, since a burst is one tile slot of three beats or the part
+of one that a 4 KB boundary splits off. Every issued burst holds at least one
+beat of the master's room until its beats are taken, and the room is 15 beats
+(five tiles of three), so at most 15 bursts are outstanding. The store has 16
+entries with 4-bit pointers and can never overflow, so it needs no full flag
+and no back-pressure on the address channel. With the beat count (2 bits) and
+the registered handshake and flag, the check adds 45 flops.
+
+``axi_rlast`` and ``axi_rvalid`` arrive 370 ps into the cycle, too late for
+the store's read and compare behind them. The master therefore registers the
+handshake and the flag and checks each beat one cycle after taking it. The
+check sets the flag one cycle later than an error response does, which no
+port or register shows, and the store is written a cycle after the issue,
+while read data follows the address handshake by at least one cycle.
+
+Release 1.1 is built as a functional ECO on the routed 1.0 layout, so that the
+signed-off 1.0 layout stays as it is. The 1.0 RTL and layout scripts are
+unchanged, and ``make`` rebuilds the 1.0 database exactly. The RTL and
+testbench changes are patches in ``eco/rlast/``, which the build applies to a
+copy. The copy is synthesized as the released RTL was, and
+``flow/eco_patch.py`` takes from it the fan-in cones of the registers that
+the patch changes (the ``AXI`` error flag, listed in ``eco/rlast/registers``)
+or adds (found by name). ``flow/eco_patch.tcl`` brings those cones into the
+routed and hold-mended 1.0 database, sweeps the gates that no longer drive
+anything, hangs the new registers on clock leaves whose arrival lies within
+15 ps of the mean, adds them to a scan chain, places only the new cells with
+every cell of 1.0 locked, routes incrementally and mends timing and hold with
+only new cells sized. Its own configuration,
+``signoff/bittern_mc_rlast.toml``, holds the result to the 1.0 database's
+ports, pins, outline, placement and clock tree.

@@ -439,6 +439,41 @@ then ``BENCH PASS``. In our own build the ``probes:`` line follows it. The workl
 samples_per_kcycle N``, the samples of accepted beats times 1000 over the
 cycles between the FIGURE START and FIGURE STOP ops.
 
+Last-beat faults (release 1.1)
+------------------------------
+
+From release 1.1 the AXI read master compares ``axi_rlast`` on every read beat
+with its own count of the burst, and a mismatch sets the ``AXI`` error flag.
+The bench of release 1.1 is this bench with ``eco/rlast/tb.patch`` applied,
+which the build does on a copy. Its ``rlast`` run plays the stimulus of the ``basic`` case with random
+backpressure and AXI timing. The slave returns the right number of beats for
+every burst but gives nine bursts a wrong last flag, in this run only. Each
+fault goes to the first burst of a given length in a fixed window of burst
+numbers, counted from the last core reset, and the log prints the plan and the
+burst that each fault took. Five faults raise ``axi_rlast`` on an earlier beat
+as well as on the last one (beat 1 or 0 of a 3-beat burst, beat 0 of a 2-beat
+burst). Four leave it low on the last beat of a 3-, 2- or 1-beat burst. The 1-
+and 2-beat bursts are those split at a 4 KB boundary. After the case, the
+configuration ops and command 12, whose tile rows cross a 4 KB boundary, are
+played again with ``frame_start`` set. A core reset cuts this replay in the
+middle of a burst, once the bursts accepted and completed since time zero are
+both odd. A length-store pointer that the reset misses then cannot land on its
+partner in a store of power-of-two depth. A second replay follows, with the
+last fault on its first burst.
+
+The slave holds the read data around every fault while a second thread reads
+``STATUS`` over APB between the accesses of the stimulus. Before a faulty
+burst, and 32 ``pclk`` cycles after the last clean beat, the error flags must
+read 000. After its last beat the ``AXI`` flag alone must be set within 32
+``pclk`` cycles (the 1.1 RTL showed it after 9 to 15). The thread then writes
+``ERR_CLEAR``, waits for ``COMMIT_BUSY`` low with the flags clear, and reads
+them clear once more 32 cycles later, before the slave goes on. The flags must
+still be clear at the end of the run, and every prediction beat is compared
+with the case as in every run. The run also fails when a window passes without
+its fault, or when the bursts of the second replay all have the same length.
+On the 1.0 RTL it stops at the first fault with ``AXI flag not set 33 pclk
+cycles after rlast fault 0 on burst 16``.
+
 Building and running
 --------------------
 
@@ -599,6 +634,13 @@ Known gaps
   build of ``make sim``. Sign-off's build of the bench is not affected.
 * The coverage targets are checked only by ``make sim`` on the RTL. Sign-off's
   runs on the netlists and the mutants do not check them.
+* The ``rlast`` run (release 1.1) bounds the time from a faulty beat to the
+  ``AXI`` flag in ``STATUS`` by 32 ``pclk`` cycles, our own figure where the
+  interface note says only a few cycles.
+* The ``rlast`` run has no error response in its traffic, so a check that
+  skipped the beats of an error response would pass. Its traffic keeps at
+  most six bursts outstanding, so a length store shallower than 16 but
+  deeper than six would pass too.
 
 Reset X check
 -------------

@@ -311,7 +311,7 @@ equiv: $(ROUTE_DEF)
 # sign-off compares the committed views with the ones just built. The
 # four-state reset check runs on the patched RTL, and the two netlist
 # simulations take the final netlist from the command line.
-SIGNOFF_STEPS := handoff run-signoff reports reports-test handoff-check handoff-test rlast-sim-test views
+SIGNOFF_STEPS := rlast-digests handoff run-signoff reports reports-test handoff-check handoff-test rlast-sim-test views
 signoff: $(LAYOUT_DEF)
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -356,6 +356,7 @@ ci:
 	$(MAKE) check-route
 	$(MAKE) check-route-test
 	$(MAKE) rlast
+	$(MAKE) rlast-digests
 	$(MAKE) rlast-equiv
 	$(if $(strip $(CI_EXTRA)),$(MAKE) $(CI_EXTRA) XCHECK_RTL="$(RLAST_RTL_FILES)")
 

@@ -474,6 +474,10 @@ its fault, or when the bursts of the second replay all have the same length.
 On the 1.0 RTL it stops at the first fault with ``AXI flag not set 33 pclk
 cycles after rlast fault 0 on burst 16``.
 
+Sign-off takes at most twelve runs of a bench. The configuration of release
+1.1 therefore lists ``rlast`` in place of ``basic``, whose case it plays in
+full with every check, and ``make rlast-sim`` runs all thirteen.
+
 Building and running
 --------------------
 

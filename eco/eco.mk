@@ -16,7 +16,7 @@ RLAST_DEF := $(RLAST_DIR)/bittern_mc.def
 RLAST_RESULTS := $(ORFS_WORK)/results/asap7/bittern_mc/rlast
 RLAST_CONFIG := signoff/bittern_mc_rlast.toml
 
-.PHONY: rlast-src rlast-synth rlast-patch rlast rlast-equiv rlast-sim rlast-sim-one rlast-sim-test
+.PHONY: rlast-src rlast-synth rlast-patch rlast rlast-digests rlast-equiv rlast-sim rlast-sim-one rlast-sim-test
 
 # SOURCES
 # The copy holds the whole RTL and testbench folders, patched.
@@ -81,6 +81,10 @@ $(RLAST_DEF): $(STAMPS)/rlast
 	@cat $(RLAST_DIR)/eco.txt
 
 rlast: $(RLAST_DEF)
+
+# The 1.0 stages of a clean build must equal those of release 1.0.
+rlast-digests: $(RLAST_DEF)
+	$(PYTHON) flow/layout_digest.py $(BUILD) --expect runs/r06_stage_digests.txt | tee $(RLAST_BUILD)/digests.txt
 
 # EQUIVALENCE
 # The layout's netlist is proved equal to the patched RTL in two steps: the

@@ -16,6 +16,10 @@ STAGES = [
     ("ECO", "eco/bittern_mc.def"),
     ("ECO netlist", "eco/bittern_mc.v"),
     ("ECO GDS", "eco/bittern_mc.gds"),
+    ("1.1 synthesis", "rlast/synth/bittern_mc.v"),
+    ("1.1 ECO", "rlast/layout/bittern_mc.def"),
+    ("1.1 ECO netlist", "rlast/layout/bittern_mc.v"),
+    ("1.1 ECO GDS", "rlast/layout/bittern_mc.gds"),
 ]
 
 # GDS records that carry the time of writing: BGNLIB and BGNSTR.
@@ -41,10 +45,18 @@ def gds_digest(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("build", help="the flow's build folder, build/flow")
+    parser.add_argument("--expect", help="a file of lines 'stage digest' that the build must give")
     args = parser.parse_args()
+    expected = {}
+    if args.expect:
+        for line in Path(args.expect).read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                stage, value = line.rsplit(None, 1)
+                expected[stage.strip()] = value
 
     build = Path(args.build)
     missing = 0
+    differ = 0
     for stage, name in STAGES:
         path = build / name
         if not path.exists():
@@ -55,9 +67,18 @@ def main():
             value = gds_digest(path)
         else:
             value = hashlib.sha256(path.read_bytes()).hexdigest()
-        print(f"{stage:15} {value[:16]}  {name}")
+        verdict = ""
+        if stage in expected:
+            verdict = "as expected" if value.startswith(expected[stage]) else f"DIFFERS from {expected[stage]}"
+            differ += not value.startswith(expected[stage])
+        print(f"{stage:15} {value[:16]}  {name}  {verdict}".rstrip())
+    unknown = sorted(set(expected) - {stage for stage, _ in STAGES})
+    if unknown:
+        sys.exit(f"layout_digest: no stage named {unknown[0]}")
     if missing:
         sys.exit(f"layout_digest: {missing} stage results missing")
+    if differ:
+        sys.exit(f"layout_digest: {differ} stages differ from {args.expect}")
 
 
 if __name__ == "__main__":

@@ -60,7 +60,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=basic",
+      "+test=rlast",
       "+test=workload",
       "+test=warp",
       "+test=obmc",
@@ -71,8 +71,7 @@
       "+test=resets +verilator+rand+reset+2 +seed=5",
       "+test=random +seed=11",
       "+test=footprints",
-      "+test=holds",
-      "+test=rlast"
+      "+test=holds"
     ]
   },
   "spec": "doc/plan.rst",

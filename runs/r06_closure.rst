@@ -79,10 +79,10 @@ Gate copies and the equivalence proof
 -------------------------------------
 
 CI now proves the routed netlist. With the tree builder's 1,104 clock gate
-copies in it, eqcheck gave no answer (exit 2 after 16 minutes, also with
-``cloned_gates: allow`` and ``clock_gates: as_enables``), while it had
-proved the placed netlist. Since the beat buffer's enables pass one AND,
-the copies are not needed: without them the clock tree stage reached +30.3
+copies in it, the equivalence check gave no answer (exit 2 after 16
+minutes, also with its options that allow gate copies and take clock gates
+as enables), while it had proved the placed netlist. Since the beat
+buffer's enables pass one AND, the copies are not needed: without them the clock tree stage reached +30.3
 ps against +8.4 ps, and the routed netlist was proved equal in two minutes.
 Global routing then left one gcell edge among clock leaf nets one track
 over the derated capacity, and the derating went from 0.15 to 0.10.
@@ -353,4 +353,5 @@ RTL and netlist, the scan shift simulation) all passed:
      - 176.4 mW (estimate: SRAM power from the 4 mW per macro)
 
 The sign-off timer reads 1.6 ps less hold than ours on the worst path and
-6 ps more setup. We did not look into the difference; both are positive.
+6 ps more setup. Run r08 traces the difference to the two extractions and to
+the way the layout tool times gate inputs on one net.

@@ -29,7 +29,7 @@ include tools/views.mk
 
 .PHONY: all synth synth-lanes2 floorplan place cts route final eco views ci signoff signoff-early \
         reports report-timing reports-test check-route check-route-test \
-        check-place check-place-test check-floorplan check-floorplan-test equiv run-signoff clean FORCE
+        check-place check-place-test check-floorplan check-floorplan-test equiv run-signoff ci-bench ci-flow clean FORCE
 
 all: place views
 
@@ -311,7 +311,7 @@ equiv: $(ROUTE_DEF)
 # sign-off compares the committed views with the ones just built. The
 # four-state reset check runs on the patched RTL, and the two netlist
 # simulations take the final netlist from the command line.
-SIGNOFF_STEPS := rlast-digests handoff run-signoff reports reports-test handoff-check handoff-test rlast-sim-test views
+SIGNOFF_STEPS := rlast-digests handoff run-signoff reports reports-test handoff-check handoff-test rlast-equiv-test rlast-sim-test views
 signoff: $(LAYOUT_DEF)
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -346,7 +346,15 @@ ci:
 	signoff validate signoff/bittern_mc.toml
 	signoff validate $(RLAST_CONFIG)
 	$(MAKE) rlast-src
-	signoff run $(RLAST_CONFIG) --only lock,design,bench,mutants,coverage -j 12
+	$(MAKE) -j2 ci-bench ci-flow
+	$(if $(strip $(CI_EXTRA)),$(MAKE) $(CI_EXTRA) XCHECK_RTL="$(RLAST_RTL_FILES)")
+
+# The sign-off command's bench checks run beside the flow, six jobs beside
+# its eight threads, so that CI stays within 30 minutes.
+ci-bench:
+	signoff run $(RLAST_CONFIG) --only lock,design,bench,mutants,coverage -j 6
+
+ci-flow:
 	$(MAKE) place
 	$(MAKE) check-place
 	$(MAKE) check-place-test
@@ -358,7 +366,6 @@ ci:
 	$(MAKE) rlast
 	$(MAKE) rlast-digests
 	$(MAKE) rlast-equiv
-	$(if $(strip $(CI_EXTRA)),$(MAKE) $(CI_EXTRA) XCHECK_RTL="$(RLAST_RTL_FILES)")
 
 clean:
 	rm -rf $(BUILD)

@@ -16,7 +16,7 @@ RLAST_DEF := $(RLAST_DIR)/bittern_mc.def
 RLAST_RESULTS := $(ORFS_WORK)/results/asap7/bittern_mc/rlast
 RLAST_CONFIG := signoff/bittern_mc_rlast.toml
 
-.PHONY: rlast-src rlast-synth rlast-patch rlast rlast-digests rlast-equiv rlast-sim rlast-sim-one rlast-sim-test
+.PHONY: rlast-src rlast-synth rlast-patch rlast rlast-digests rlast-equiv rlast-equiv-test rlast-sim rlast-sim-one rlast-sim-test
 
 # SOURCES
 # The copy holds the whole RTL and testbench folders, patched.
@@ -96,6 +96,16 @@ RLAST_EQUIV_DIR := $(RLAST_BUILD)/equiv
 rlast-equiv: $(RLAST_DEF)
 	$(call EQUIV_CMD,$(RLAST_EQUIV_DIR)/synth,$(RLAST_NETLIST),$(RLAST_SYNTH)/stages,$(RLAST_RTL_FILES))
 	$(call EQUIV_CMD,$(RLAST_EQUIV_DIR)/layout,$(RLAST_DIR)/bittern_mc.v,$(RLAST_SYNTH)/stages,--netlist $(RLAST_NETLIST))
+
+# A copy of the ECO netlist with two inputs of one patch gate swapped must
+# fail the second step.
+rlast-equiv-test: $(RLAST_DEF)
+	mkdir -p $(RLAST_BUILD)/equiv_fault
+	$(PYTHON) flow/damage_netlist.py $(RLAST_DIR)/bittern_mc.v rlast_eco_cell_104 A1 B1 \
+	  --out $(RLAST_BUILD)/equiv_fault/damaged.v
+	if $(call EQUIV_CMD,$(RLAST_EQUIV_DIR)/fault,$(RLAST_BUILD)/equiv_fault/damaged.v,$(RLAST_SYNTH)/stages,--netlist $(RLAST_NETLIST)); \
+	  then echo "rlast-equiv-test: the damaged netlist was proved equal"; exit 1; fi
+	@echo "rlast-equiv-test: the damaged netlist fails as it should"
 
 # SIMULATION
 # The testbench's runs on the patched RTL, with the run of the new check.

@@ -340,14 +340,17 @@ signoff-early: $(PLACE_DEF)
 
 # Fragments add their own tests to CI_EXTRA. CI judges release 1.1: the
 # bench, coverage and mutants on the patched RTL, the flow through the ECO,
-# and the ECO's netlist proved equal to the patched RTL.
+# and the ECO's netlist proved equal to the patched RTL. The four-state
+# reset check runs on the patched RTL, and its fault test on a damaged copy
+# of the 1.0 RTL, whose files it maps.
 CI_EXTRA := $(filter-out sim,$(CI_EXTRA)) rlast-sim rlast-sim-test
 ci:
 	signoff validate signoff/bittern_mc.toml
 	signoff validate $(RLAST_CONFIG)
 	$(MAKE) rlast-src
 	$(MAKE) -j2 ci-bench ci-flow
-	$(if $(strip $(CI_EXTRA)),$(MAKE) $(CI_EXTRA) XCHECK_RTL="$(RLAST_RTL_FILES)")
+	$(MAKE) $(filter-out xcheck,$(CI_EXTRA))
+	$(MAKE) xcheck XCHECK_RTL="$(RLAST_RTL_FILES)"
 
 # The sign-off command's bench checks run beside the flow, six jobs beside
 # its eight threads, so that CI stays within 30 minutes.

@@ -353,22 +353,24 @@ ci:
 	$(MAKE) xcheck XCHECK_RTL="$(RLAST_RTL_FILES)"
 
 # The sign-off command's bench checks run beside the flow, six jobs beside
-# its eight threads, so that CI stays within 30 minutes.
+# its eight threads, so that CI stays within 30 minutes. The flow's own
+# steps stay one at a time, since the ORFS stages of one call must not run
+# side by side.
 ci-bench:
 	signoff run $(RLAST_CONFIG) --only lock,design,bench,mutants,coverage -j 6
 
 ci-flow:
-	$(MAKE) place
-	$(MAKE) check-place
-	$(MAKE) check-place-test
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-test
-	$(MAKE) signoff-early
-	$(MAKE) check-route
-	$(MAKE) check-route-test
-	$(MAKE) rlast
-	$(MAKE) rlast-digests
-	$(MAKE) rlast-equiv
+	$(MAKE) -j1 place
+	$(MAKE) -j1 check-place
+	$(MAKE) -j1 check-place-test
+	$(MAKE) -j1 check-floorplan
+	$(MAKE) -j1 check-floorplan-test
+	$(MAKE) -j1 signoff-early
+	$(MAKE) -j1 check-route
+	$(MAKE) -j1 check-route-test
+	$(MAKE) -j1 rlast
+	$(MAKE) -j1 rlast-digests
+	$(MAKE) -j1 rlast-equiv
 
 clean:
 	rm -rf $(BUILD)

@@ -8,8 +8,16 @@ set db [ord::get_db]
 # The hold floor of the release's own ECO round, at FF.
 set hold_floor 5.0
 
+# Sign-off holds the scan enable and test mode nets to the slew limit in
+# every mode, while the SDC holds them constant in func. The count and the
+# repair of slew therefore run with that case analysis lifted.
+set test_controls [get_ports {scan_en test_mode}]
+
 proc violations {} {
+  global test_controls
+  unset_case_analysis $test_controls
   with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+  set_case_analysis 0 $test_controls
   llength [regexp -all -inline -line {VIOLATED} $text]
 }
 
@@ -400,24 +408,50 @@ foreach entry $new_flops {
 }
 puts "eco: new registers on [dict size $leaf_added] clock leaves of [llength [lsearch -all [dict values $leaf_ok] 1]] near the mean"
 
-# The new registers share one scan enable buffer, fed from the nearest net of
-# the scan enable tree.
-if {[llength $new_flops]} {
-  set anchor [nearest [dict get $candidates [lindex $new_flops 0 1]] $middle]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] ${prefix}_scan_enable_buffer]
-  connect $buffer A [[$anchor findITerm SE] getNet]
-  set enable [odb::dbNet_create $block ${prefix}_scan_enable]
+# The new registers take their scan enable from buffers of their own, one
+# for each group of at most eight neighbours, each fed from the nearest net
+# of the scan enable tree. One buffer for all 45 broke the slew limit.
+set all_candidates [concat {*}[dict values $candidates]]
+set remaining [lmap entry $new_flops { lindex $entry 0 }]
+set group_index 0
+while {[llength $remaining]} {
+  set seed [lindex [lsort -command {apply {{a b} {
+    lassign [centre $a] xa ya
+    lassign [centre $b] xb yb
+    expr {$xa + $ya - $xb - $yb}
+  }}} $remaining] 0]
+  set group {}
+  while {[llength $group] < 8 && [llength $remaining]} {
+    set next [nearest $remaining [centre $seed]]
+    lappend group $next
+    set remaining [lsearch -all -inline -not -exact $remaining $next]
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach inst $group {
+    lassign [centre $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set point [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+  set feeder [nearest $all_candidates $point]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] ${prefix}_scan_enable_buffer_$group_index]
+  connect $buffer A [[$feeder findITerm SE] getNet]
+  set enable [odb::dbNet_create $block ${prefix}_scan_enable_$group_index]
   [$buffer findITerm Y] connect $enable
-  $buffer setLocation {*}$middle
+  $buffer setLocation {*}$point
   $buffer setPlacementStatus PLACED
   lappend new_insts $buffer
   dict set new_names [$buffer getName] 1
-  foreach entry $new_flops {
-    connect [lindex $entry 0] SE $enable
+  foreach inst $group {
+    connect $inst SE $enable
   }
+  incr group_index
 }
+puts "eco: $group_index scan enable buffers"
 
 if {[llength $new_flops]} {
+  set anchor [nearest [dict get $candidates [lindex $new_flops 0 1]] $middle]
   set chain_net [[$anchor findITerm SI] getNet]
   set remaining [lmap entry $new_flops { lindex $entry 0 }]
   set point [centre [[driver_of $chain_net] getInst]]
@@ -517,7 +551,11 @@ while {($setup < 0 || $hold < $hold_floor || $electrical) && $round < 3} {
   set_dont_touch [get_cells *]
   unset_dont_touch $new_cells
   global_route -start_incremental
-  if {$electrical} { repair_design }
+  if {$electrical} {
+    unset_case_analysis $test_controls
+    repair_design
+    set_case_analysis 0 $test_controls
+  }
   puts "eco: moved after repair_design [moved_count]"
   if {$setup < 0} { repair_timing -setup -setup_margin 20 {*}$::env(ECO_SETUP_REPAIR_ARGS) }
   puts "eco: moved after setup repair [moved_count]"

@@ -14,3 +14,18 @@ bittern_mc,setup_slack_ns,0.056097
 bittern_mc,synth_cells,99157
 bittern_mc,timed_endpoints,115368
 bittern_mc,wire_length_um,1.15464e+06
+bittern_mc-rlast,bench_cycles,35571
+bittern_mc-rlast,bench_samples_per_kcycle,2331
+bittern_mc-rlast,cell_area_um2,19392.4
+bittern_mc-rlast,core_area_um2,62123.4
+bittern_mc-rlast,die_area_um2,64355.4
+bittern_mc-rlast,excepted_endpoints,1778
+bittern_mc-rlast,exceptions,13
+bittern_mc-rlast,hold_slack_ns,0.004651
+bittern_mc-rlast,max_delays_ns,0.7407
+bittern_mc-rlast,period_ns,0.7407
+bittern_mc-rlast,power_mw,176.614
+bittern_mc-rlast,setup_slack_ns,0.04704
+bittern_mc-rlast,synth_cells,103915
+bittern_mc-rlast,timed_endpoints,115548
+bittern_mc-rlast,wire_length_um,1.16313e+06

@@ -237,26 +237,55 @@ def main():
             row["area"] = row["utilization"] = report.missing(f"no {eco_metrics}")
         drc = report.path("eco", "eco_drc.rpt")
         row["violations"] = str(len(re.findall(r"^violation type", report.text(drc), re.M))) if os.path.exists(drc) else report.missing(f"no {drc}")
-    slow, fast = (report.path("reports", scene, "summary.tsv") for scene in ("func_slow", "func_fast"))
-    current = os.path.exists(slow) and os.path.exists(fast) and (
-        not eco or min(os.path.getmtime(slow), os.path.getmtime(fast)) >= os.path.getmtime(eco_path))
-    if current:
-        slow_values, fast_values = report.pairs(slow), report.pairs(fast)
-        row["setup_wns"] = f"{report.number(slow, slow_values, 'setup_wns_ps'):.1f}"
-        row["setup_tns"] = f"{report.number(slow, slow_values, 'setup_tns_ps'):.1f}"
-        row["hold_wns"] = f"{report.number(fast, fast_values, 'hold_wns_ps'):.1f}"
-        report.remarks.append("ECO timing comes from make reports, one corner a session as sign-off times it. The finish "
-                              "row is the ECO stage's own timing with both corners loaded, so the two can differ on one layout.")
-    elif eco:
+    if eco:
         prefix = "after" if changed else "before"
         row["setup_wns"] = f"{report.number(eco_path, eco, prefix + '_setup_wns_ps'):.1f}"
         row["hold_wns"] = f"{report.number(eco_path, eco, prefix + '_hold_wns_ps'):.1f}"
-        row["setup_tns"] = report.missing(f"no {slow} and {fast} from make reports newer than the ECO stage")
+        row["setup_tns"] = report.missing("the ECO stage records the worst slack of its layout, not its total")
     else:
         for key in ("setup_wns", "setup_tns", "hold_wns"):
             row[key] = report.missing(f"no {eco_path}")
     row["time"] = (report.run_time(("6_report",), "eco") if changed
                    else report.missing("the ECO session logs no elapsed time"))
+    rows.append(row)
+
+    # RELEASE 1.1 ECO
+    # The functional ECO on the 1.0 layout. Our own reports time the final
+    # layout one corner a session, as sign-off does, and stand in for the
+    # ECO's figures where they exist.
+    row = {"stage": "1.1 ECO", "overflow": "-"}
+    rlast_path = report.path("rlast", "layout", "eco.txt")
+    rlast = report.pairs(rlast_path) if os.path.exists(rlast_path) else None
+    if rlast:
+        netlist = report.path("rlast", "layout", "bittern_mc.v")
+        row["cells"] = str(cells_of(netlist)[0]) if os.path.exists(netlist) else report.missing(f"no {netlist}")
+        rlast_metrics = os.path.join(report.logs, "rlast", "6_report.json")
+        if os.path.exists(rlast_metrics):
+            metrics = report.metrics(rlast_metrics)
+            placed = metrics["finish__design__instance__area"] - metrics["finish__design__instance__area__class:fill_cell"]
+            row["area"] = f"{placed - metrics['finish__design__instance__area__class:macro']:.1f}"
+            row["utilization"] = f"{100 * placed / core:.1f}"
+        else:
+            row["area"] = row["utilization"] = report.missing(f"no {rlast_metrics}")
+        row["violations"] = f"{report.number(rlast_path, rlast, 'router_violations'):.0f}"
+        slow, fast = (report.path("reports", scene, "summary.tsv") for scene in ("func_slow", "func_fast"))
+        current = os.path.exists(slow) and os.path.exists(fast) and (
+            min(os.path.getmtime(slow), os.path.getmtime(fast)) >= os.path.getmtime(rlast_path))
+        if current:
+            slow_values, fast_values = report.pairs(slow), report.pairs(fast)
+            row["setup_wns"] = f"{report.number(slow, slow_values, 'setup_wns_ps'):.1f}"
+            row["setup_tns"] = f"{report.number(slow, slow_values, 'setup_tns_ps'):.1f}"
+            row["hold_wns"] = f"{report.number(fast, fast_values, 'hold_wns_ps'):.1f}"
+            report.remarks.append("1.1 ECO timing comes from make reports, one corner a session as sign-off times it. "
+                                  "The finish and ECO rows are the 1.0 ECO stage's own timing with both corners loaded.")
+        else:
+            row["setup_wns"] = f"{report.number(rlast_path, rlast, 'after_setup_wns_ps'):.1f}"
+            row["hold_wns"] = f"{report.number(rlast_path, rlast, 'after_hold_wns_ps'):.1f}"
+            row["setup_tns"] = report.missing(f"no {slow} and {fast} from make reports newer than the 1.1 ECO")
+        row["time"] = report.run_time(("6_report",), "rlast")
+    else:
+        for key in ("cells", "area", "utilization", "violations", "setup_wns", "setup_tns", "hold_wns", "time"):
+            row[key] = report.missing(f"no {rlast_path}")
     rows.append(row)
 
     # TABLE

@@ -73,8 +73,9 @@ from every clocked input to its clock, and a clock-to-output arc to every
 clocked output. At SS the setup of ``cmd_valid``, ``axi_rvalid`` and
 ``pred_ready`` and the clock-to-output of ``pred_valid`` and ``axi_arvalid``
 must agree with the block's own timing of the same paths within 5 ps, at
-20 ps slews and a 2 fF load, and they did on the release layout. ``make handoff-test`` damages copies of the
-abstract and the SS model in eight ways, and each copy must fail a check.
+20 ps slews and a 2 fF load, and they did on the layouts of releases 1.0
+and 1.1. ``make handoff-test`` damages copies of the abstract and the SS
+model in eight ways, and each copy must fail a check.
 
 ``make views-commit`` copies the abstract and both models to ``views/``
 once the checks pass. Each of these files begins with a comment that names
@@ -119,9 +120,10 @@ The timing models leave out the following.
 * The shift mode. The models are of func, where ``scan_en`` and ``test_mode``
   are held low and have no arcs. Shift is timed on the flat netlist with the
   shift SDC.
-* Arcs of ``axi_rlast``, which nothing reads, and of ``axi_araddr[4:0]``,
-  which are tied low. ``rst_n`` and ``presetn`` have setup arcs from their
-  delay bound and no hold arcs.
+* Arcs of ``axi_araddr[4:0]``, which are tied low. ``rst_n`` and
+  ``presetn`` have setup arcs from their delay bound and no hold arcs. In
+  release 1.0 ``axi_rlast`` had no arcs either, since nothing read it; from
+  release 1.1 it has setup and hold arcs.
 * Power, which the models do not carry.
 
 Clocks and port budgets
@@ -266,6 +268,6 @@ estimates:
 
 * the timing of paths to and from the SRAMs at SS and FF, where the model's
   delays are derated by 10%;
-* the power, 176.4 mW at the workload's activity in the sign-off of the
-  release layout (run r07), of which 125.4 mW is the SRAMs';
-* the static drop, 2.38% (16.7 mV) in the same run.
+* the power, 176.6 mW at the workload's activity in the sign-off of the
+  release 1.1 layout (run r08), of which 125.4 mW is the SRAMs';
+* the static drop, 2.39% (16.7 mV) in the same run.

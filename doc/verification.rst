@@ -508,6 +508,57 @@ because whether the late transfer lands in a bad ``pclk`` period depends on
 the phase of the two clocks. In our runs the fourth or fifth length was the
 first to fail, with every seed we tried.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the check of ``axi_rlast`` as a patch (``eco/rlast/``),
+and the bench, coverage, mutants and equivalence of its configuration judge
+the patched RTL. The model and the cases are unchanged, because the check
+changes no sample, only the ``AXI`` flag. The ``rlast`` run plays the
+``basic`` case with last-flag faults and reads ``STATUS`` around each one
+(see the testbench note). It fails on the 1.0 RTL at its first fault
+(``make rlast-sim-test``). It stands in the place of ``basic`` in the
+configuration, which sign-off limits to twelve runs, and ``make rlast-sim``
+runs all thirteen.
+
+The sign-off of release 1.1 (run r08) caught 86.7% of its mutants (limit
+85%) and 95% of the control mutants (limit 70%), with 100% of lines and
+branches covered. Its configuration has another name, so sign-off drew
+another set of mutants than for 1.0. Five survived, and none is in the
+patch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - effect at the ports
+     - status
+   * - reset value of ``valid_s14`` in ``bmc_obmc`` set to 1
+     - none (see the table above)
+     -
+   * - bit 2 of ``bank_rows`` in ``bmc_tile_dec`` inverted in reset
+     - none known; the same register as the ``bank_rows[0]`` change above
+     - not built by hand
+   * - the case value 147 of the V coefficient table read as 146 in one
+       coefficient group of lane 2
+     - a warped sample of lane 2 whose V phase index is 146 or 147 gets the
+       wrong coefficient. No case filters that phase in lane 2
+     - open: needs a warp case with that phase in lane 2
+   * - ``core_rst_early`` left out of the gate of ``cmd_ready``
+     - ``cmd_ready`` falls one edge later when a core reset begins, with the
+       leaves, while the logic behind it still runs
+     - open: the ``resets`` run does not look at ``cmd_ready`` on the edge
+       where the reset root rises
+   * - ``test_mode`` held low at the test input of the core reset mux
+     - in test mode the core reset follows the synchronizer instead of the
+       tester
+     - open: the test-mode phase of the ``resets`` run does not tell the two
+       apart
+
+The effects of the last three are our reading of the RTL; none of them was
+built by hand or run. They came with the new draw and have no better test
+yet, and the README lists them as open.
+
 Known gaps
 ----------
 

@@ -114,6 +114,17 @@ router's and the deck's markers.
      - 19,777
      - 67.3%
      - 113,034
+   * - r08 (release 1.1 ECO, clean checkout, sign-off)
+     - 48b83a9cd3c8 (patched)
+     - GDS
+     - +47.0
+     - 0.0
+     - +4.7
+     - 0
+     - 0
+     - 19,812
+     - 67.4%
+     - 113,286
 
 Records:
 
@@ -137,3 +148,9 @@ Records:
 * ``r07_release.rst``: the release run on the layout of r06, its closing
   lines, the hand-off manifest and the sign-off figures;
   ``r07_stage_report.txt`` is that build's stage report.
+* ``r08_rlast_eco.rst``: release 1.1, the ``axi_rlast`` check as a
+  functional ECO on the 1.0 layout: the patch, the faults of the first ECO
+  scripts, the two-step equivalence proof, the sign-off before and after,
+  the 1.0 stage digests of a clean build, the cause of the difference
+  between sign-off's timer and ours, and the release run;
+  ``r08_stage_report.txt`` is that build's stage report.

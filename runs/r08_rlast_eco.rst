@@ -193,6 +193,47 @@ The stage report of that build, with a row for the 1.1 ECO, is
 changed after the run, on the same build; the hand-off's own copy has no
 1.1 row.
 
+Release run
+-----------
+
+With the record committed (c8fd8c9), ``make run-signoff
+SIGNOFF_ARGS=--release`` ran on the same build and checkout (59 minutes)::
+
+    PASS  drc          3 of 3 items passed, 3288 s
+    PASS  mutants      2 of 2 items passed, 3538 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bittern_mc-rlast: 31 passed; not applicable: antenna, levels, faults
+
+Its figures equal those of the recorded run. The hand-off of that build
+(``build/flow/handoff``), its manifest written again by ``make handoff`` once
+the checkout held the notes of this record (f65c421, a clean work tree; the
+layout, views and SPEF are those of e23140b, and only the stage report
+differs, by its 1.1 row)::
+
+    commit f65c421fcd734f4adbf869bd5dd3112fc026f881
+    sha256 bytes file
+    08cad2f3b4168004c82b3fbf1c68943716ea135a63e6fe3b319cf5b589f73333 170644886 bittern_mc.gds
+    d953379cd84b873e5920152ae79f186ab4e725bb625f6007a734d5f40cc29034 122360 bittern_mc.lef
+    bc6f5c3297363f5fd638129261bd9b7758061550dc86be745248c989fbde4243 15371125 bittern_mc.v
+    cfaf699bdccbe7a80f242b9612d84c829f12e772fa836cc45a47757a17528dbd 28585679 bittern_mc_lvs.v
+    4525a8b08582d4101a44913f09f734047f6e4fc0491d772152cf3bceffc1264e 385029 bittern_mc_func.sdc
+    46e99a08402a1019f1b392bb5c3733d9f456eb7203fa52b0e7fd1e1e0e722661 385063 bittern_mc_shift.sdc
+    d219e2c7629ca9761d83414468beabecb21a8134b17888e9ceb5911b81e2cfb0 181828487 bittern_mc_ss.spef
+    1201e78f1db38a0a2b0d8cda475fc52e163b4ea95370e2dcfa6db1487953cf74 181828803 bittern_mc_ff.spef
+    0ce0cf9ac0112e113deb48233cee723e3fde0ce679f3dd1f2712534e810fdf74 2120903 bittern_mc_ss.lib
+    b51a04dbfa70b7aa897bd69066daf239c58d62ceafbd8a84e9dfb1b20721e55c 2109684 bittern_mc_ff.lib
+    5f8d1d4fa25f07e4f8390b9c8b51054a17d32e736742c294fa698a84d13e95be 2043 stage_report.txt
+
+The manifest that ``make signoff`` wrote had flagged the work tree of
+e23140b dirty, because ``--record`` had changed ``runs/signoff.csv`` before
+its last step drew the views again.
+
+A CI trial of f65c421 from an empty build folder passed in 1,295 s, beside
+the release run.
+
 The 1.0 stages of a clean build
 -------------------------------
 

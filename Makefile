@@ -6,12 +6,23 @@ export FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 PYTHON ?= python3
 
-BUILD := build/flow
+# PRODUCT
+# Without VARIANT the targets build BITTERN-MC, release 1.1. VARIANT=2l
+# builds the two-lane derivative in its own folder from the settings in
+# variants/2l/variant.mk, with the same scripts.
+VARIANT ?=
+ifneq ($(VARIANT),)
+include variants/$(VARIANT)/variant.mk
+endif
+VIEW := $(or $(VARIANT_VIEW),bittern_mc)
+DESIGN_FILE := $(or $(VARIANT_DESIGN),design.json)
+
+BUILD := $(or $(VARIANT_BUILD),build/flow)
 STAMPS := $(BUILD)/stamps
 ORFS_WORK := $(abspath $(BUILD)/orfs)
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/bittern_mc/base
 
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := rtl/bmc_pkg.sv $(filter-out rtl/bmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
@@ -27,9 +38,9 @@ include tools/views.mk
 -include tools/xcheck.mk
 -include tools/scan.mk
 
-.PHONY: all synth synth-lanes2 floorplan place cts route final eco views ci signoff signoff-early \
+.PHONY: all variant-src synth synth-lanes2 floorplan place cts route final eco views ci signoff signoff-early \
         reports report-timing reports-test check-route check-route-test \
-        check-place check-place-test check-floorplan check-floorplan-test equiv run-signoff ci-bench ci-flow clean FORCE
+        check-place check-place-test check-outline check-outline-test check-floorplan check-floorplan-test equiv run-signoff signoff-product ci-bench ci-flow ci-2l ci-variant ci-variant-bench clean FORCE
 
 all: place views
 
@@ -50,7 +61,28 @@ endef
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/bittern_mc.v
 
-$(STAMPS)/synth: FORCE
+# A variant synthesizes a patched copy of the RTL and testbench.
+ifneq ($(VARIANT),)
+VARIANT_SRC := $(BUILD)/src
+VARIANT_SRC_STAMP := $(VARIANT_SRC)/stamp
+
+$(STAMPS)/variant_src: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(VARIANT_RTL_PATCHES) $(VARIANT_TB_PATCHES),$(VARIANT))
+
+$(VARIANT_SRC_STAMP): $(STAMPS)/variant_src
+	rm -rf $(VARIANT_SRC)
+	mkdir -p $(VARIANT_SRC)
+	cp -r rtl tb $(VARIANT_SRC)/
+	for patch in $(VARIANT_RTL_PATCHES) $(VARIANT_TB_PATCHES); do \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(VARIANT_SRC) < $$patch || exit 1; \
+	done
+	for file in $(RTL_FILES); do test -f $$file || { echo "$(DESIGN_FILE) names $$file, which the copy lacks"; exit 1; }; done
+	touch $@
+endif
+
+variant-src: $(VARIANT_SRC_STAMP)
+
+$(STAMPS)/synth: FORCE | $(VARIANT_SRC_STAMP)
 	$(call stamp,$(sort $(RTL_FILES) $(wildcard rtl/*.sv)) tools/synth.tcl tools/tools.mk flow/bittern_mc.sdc,$(RTL_FILES) $(SYNTH_VERSION) threads $(THREADS))
 
 $(NETLIST): $(STAMPS)/synth
@@ -77,7 +109,9 @@ synth-lanes2:
 # The ORFS stages run on the synthesized netlist, each from its own do- target.
 # The outline follows the netlist until RTL freeze, when build/flow/outline.mk
 # is committed as flow/outline.mk.
-ifneq ($(wildcard flow/outline.mk),)
+ifneq ($(VARIANT),)
+OUTLINE := variants/$(VARIANT)/variant.mk
+else ifneq ($(wildcard flow/outline.mk),)
 OUTLINE := flow/outline.mk
 else
 OUTLINE := $(BUILD)/outline.mk
@@ -89,7 +123,7 @@ EXPORT = ODB_FILE=$(ORFS_RESULTS)/$(1).odb SDC_FILE=$(ORFS_RESULTS)/$(1).sdc OUT
          $(LAYOUT_CMD) flow/export.tcl > $(2)_export.log 2>&1 || { tail -30 $(2)_export.log; exit 1; }
 
 FLOORPLAN_DEF := $(BUILD)/floorplan/bittern_mc.def
-FLOORPLAN_INPUTS := $(NETLIST) $(wildcard flow/outline.mk) flow/bittern_mc.sdc flow/config.mk flow/outline.py flow/macros.tcl \
+FLOORPLAN_INPUTS := $(NETLIST) $(wildcard $(OUTLINE)) flow/bittern_mc.sdc flow/config.mk flow/outline.py flow/macros.tcl \
                     flow/dont_use.tcl flow/taps.tcl flow/grid.tcl flow/scan_swap.tcl flow/export.tcl
 
 $(STAMPS)/floorplan: FORCE | $(NETLIST)
@@ -205,14 +239,24 @@ $(ECO_DEF): $(STAMPS)/eco
 
 eco: $(ECO_DEF)
 
-include eco/eco.mk
-
 # FINAL LAYOUT
 # Reports, hand-off, pictures and sign-off take the layout of release 1.1,
-# the functional ECO on the 1.0 layout.
+# the functional ECO on the 1.0 layout. The derivative has no functional ECO:
+# its layout is that of its own ECO round.
+ifeq ($(VARIANT),)
+include eco/eco.mk
 LAYOUT_DIR := $(RLAST_DIR)
 LAYOUT_DEF := $(RLAST_DEF)
 SIGNOFF_CONFIG := $(RLAST_CONFIG)
+SIGNOFF_SRC := $(RLAST_SRC)/stamp
+EARLY_CONFIG := signoff/bittern_mc.toml
+else
+LAYOUT_DIR := $(ECO_DIR)
+LAYOUT_DEF := $(ECO_DEF)
+SIGNOFF_CONFIG := $(VARIANT_CONFIG)
+SIGNOFF_SRC := $(VARIANT_SRC_STAMP)
+EARLY_CONFIG := $(VARIANT_CONFIG)
+endif
 
 # REPORTS
 # Our own reports time the final layout once for each mode and corner, two
@@ -264,11 +308,11 @@ $(VIEWS)/%.png: $(BUILD)/%/bittern_mc.def flow/views.tcl
 
 include flow/handoff.mk
 
-doc/bittern_mc_layout.png: $(LAYOUT_DEF) flow/views.tcl
+doc/$(VIEW)_layout.png: $(LAYOUT_DEF) flow/views.tcl
 	@mkdir -p $(VIEWS)
 	DEF_FILE=$< IMAGE=$@ WIDTH=400 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/views.tcl > $(VIEWS)/layout.log 2>&1
 
-views: $(VIEWS)/floorplan.png $(VIEWS)/place.png doc/bittern_mc_layout.png handoff
+views: $(VIEWS)/floorplan.png $(VIEWS)/place.png doc/$(VIEW)_layout.png handoff
 
 # CHECKS
 check-place: $(PLACE_DEF)
@@ -292,6 +336,19 @@ check-place-test: $(PLACE_DEF)
 	    grep -q "$$kind" $(BUILD)/check_place_test/check.log || { echo "check_place missed: $$kind"; exit 1; }; done; \
 	  test $$status -ne 0 && echo "check-place-test: the damaged placement fails as it should"
 
+# The derivative's outline was frozen before its own patch, so its netlist
+# must still start at 66% within half a percent on it. A copy of the outline
+# with a core 8 um wider must fail.
+check-outline: $(NETLIST)
+	$(PYTHON) flow/outline.py $(NETLIST) $(BUILD)/check_outline.txt --fixed $(OUTLINE)
+
+check-outline-test: $(NETLIST)
+	mkdir -p $(BUILD)/check_outline_test
+	awk '/^export CORE_AREA/ { $$6 += 8 } { print }' $(OUTLINE) > $(BUILD)/check_outline_test/outline.mk
+	if $(PYTHON) flow/outline.py $(NETLIST) $(BUILD)/check_outline_test/result.txt --fixed $(BUILD)/check_outline_test/outline.mk; \
+	  then echo "check-outline-test: the wider core passed"; exit 1; fi
+	@echo "check-outline-test: the wider core fails as it should"
+
 check-floorplan: $(PLACE_DEF)
 	$(PYTHON) flow/check_floorplan.py $(PLACE_DEF)
 
@@ -304,60 +361,81 @@ equiv: $(ROUTE_DEF)
 	$(call EQUIV_CMD,$(EQUIV_DIR),$(BUILD)/route/bittern_mc.v,$(SYNTH_DIR)/stages,$(RTL_FILES))
 
 # SIGN-OFF
-# make signoff builds 1.0 and its functional ECO from a clean checkout, runs
-# the command on the ECO's configuration and every own check on the ECO's
+# make signoff builds both products from a clean checkout: release 1.1 (1.0
+# and its functional ECO) and the two-lane derivative. For each it runs the
+# command on the product's configuration and every own check on its final
 # layout. Every step runs even when an earlier one or the command fails, and
 # the target fails at the end if any did. The hand-off comes first, because
 # sign-off compares the committed views with the ones just built. The
-# four-state reset check runs on the patched RTL, and the two netlist
+# four-state reset check runs on the product's RTL, and the two netlist
 # simulations take the final netlist from the command line.
+ifeq ($(VARIANT),)
 SIGNOFF_STEPS := rlast-digests handoff run-signoff reports reports-test handoff-check handoff-test rlast-equiv-test rlast-sim-test views
-signoff: $(LAYOUT_DEF)
+SIGNOFF_RTL := $(RLAST_RTL_FILES)
+else
+SIGNOFF_STEPS := check-outline check-outline-test handoff run-signoff reports reports-test handoff-check handoff-test views
+SIGNOFF_RTL := $(RTL_FILES)
+endif
+
+signoff-product: $(LAYOUT_DEF)
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
+	  echo "signoff: $(VIEW): $$step"; \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
-	echo "signoff: xcheck"; \
-	$(MAKE) xcheck XCHECK_RTL="$(RLAST_RTL_FILES)" || failed="$$failed xcheck"; \
+	echo "signoff: $(VIEW): xcheck"; \
+	$(MAKE) xcheck XCHECK_RTL="$(SIGNOFF_RTL)" XCHECK_DIR=$(BUILD)/xcheck || failed="$$failed xcheck"; \
 	for step in xcheck-netlist scan-sim; do \
-	  echo "signoff: $$step"; \
-	  $(MAKE) $$step NETLIST=$(LAYOUT_DIR)/bittern_mc.v || failed="$$failed $$step"; \
+	  echo "signoff: $(VIEW): $$step"; \
+	  $(MAKE) $$step NETLIST=$(LAYOUT_DIR)/bittern_mc.v XCHECK_DIR=$(BUILD)/xcheck SCAN_DIR=$(BUILD)/scan \
+	    || failed="$$failed $$step"; \
 	done; \
+	if [ -n "$$failed" ]; then echo "signoff: $(VIEW): FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: $(VIEW): every step passed"
+
+signoff:
+	@failed=""; \
+	$(MAKE) signoff-product || failed="$$failed $(VIEW)"; \
+	$(if $(VARIANT),,$(MAKE) VARIANT=2l signoff-product || failed="$$failed bittern_mc_2l";) \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	echo "signoff: every step of every product passed"
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the main figures. Six jobs keep a whole run within the machine's memory.
 # SIGNOFF_CONFIG=signoff/bittern_mc.toml runs the 1.0 configuration on its
 # own layout.
 SIGNOFF_JOBS ?= 6
-run-signoff: $(RLAST_SRC)/stamp
+run-signoff: $(SIGNOFF_SRC)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff-early: $(PLACE_DEF)
-	signoff run signoff/bittern_mc.toml --early $(PLACE_DEF)
+signoff-early: $(PLACE_DEF) $(SIGNOFF_SRC)
+	signoff run $(EARLY_CONFIG) --early $(PLACE_DEF)
 
 # Fragments add their own tests to CI_EXTRA. CI judges release 1.1: the
 # bench, coverage and mutants on the patched RTL, the flow through the ECO,
 # and the ECO's netlist proved equal to the patched RTL. The four-state
 # reset check runs on the patched RTL, and its fault test on a damaged copy
-# of the 1.0 RTL, whose files it maps.
+# of the 1.0 RTL, whose files it maps. It judges the derivative too: its
+# lock, design and bench, its flow through detailed routing with the early
+# sign-off and the floorplan checks, and its routed netlist proved equal to
+# its patched RTL.
 CI_EXTRA := $(filter-out sim,$(CI_EXTRA)) rlast-sim rlast-sim-test
 ci:
 	signoff validate signoff/bittern_mc.toml
 	signoff validate $(RLAST_CONFIG)
+	signoff validate signoff/bittern_mc_2l.toml
 	$(MAKE) rlast-src
-	$(MAKE) -j2 ci-bench ci-flow
+	$(MAKE) VARIANT=2l variant-src
+	$(MAKE) -j3 ci-bench ci-flow ci-2l
 	$(MAKE) $(filter-out xcheck,$(CI_EXTRA))
 	$(MAKE) xcheck XCHECK_RTL="$(RLAST_RTL_FILES)"
 
-# The sign-off command's bench checks run beside the flow, six jobs beside
-# its eight threads, so that CI stays within 30 minutes. The flow's own
-# steps stay one at a time, since the ORFS stages of one call must not run
-# side by side.
+# The sign-off command's bench checks run beside the two flows, so that CI
+# stays within 30 minutes. Each flow's own steps stay one at a time, since
+# the ORFS stages of one work folder must not run side by side.
 ci-bench:
-	signoff run $(RLAST_CONFIG) --only lock,design,bench,mutants,coverage -j 6
+	signoff run $(RLAST_CONFIG) --only lock,design,bench,mutants,coverage -j 4
+	$(MAKE) VARIANT=2l ci-variant-bench
 
 ci-flow:
 	$(MAKE) -j1 place
@@ -371,6 +449,22 @@ ci-flow:
 	$(MAKE) -j1 rlast
 	$(MAKE) -j1 rlast-digests
 	$(MAKE) -j1 rlast-equiv
+
+ci-2l:
+	$(MAKE) -j1 VARIANT=2l ci-variant
+
+ci-variant-bench: $(SIGNOFF_SRC)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4
+
+ci-variant:
+	$(MAKE) -j1 place
+	$(MAKE) -j1 check-outline
+	$(MAKE) -j1 check-outline-test
+	$(MAKE) -j1 check-place
+	$(MAKE) -j1 check-floorplan
+	$(MAKE) -j1 signoff-early
+	$(MAKE) -j1 check-route
+	$(MAKE) -j1 equiv
 
 clean:
 	rm -rf $(BUILD)

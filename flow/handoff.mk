@@ -7,8 +7,7 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_TEST := $(BUILD)/handoff_test
-HANDOFF_VIEWS := bittern_mc.gds bittern_mc.lef bittern_mc.v bittern_mc_lvs.v bittern_mc_func.sdc bittern_mc_shift.sdc \
-                 bittern_mc_ss.spef bittern_mc_ff.spef bittern_mc_ss.lib bittern_mc_ff.lib
+HANDOFF_VIEWS := $(addprefix $(VIEW),.gds .lef .v _lvs.v _func.sdc _shift.sdc _ss.spef _ff.spef _ss.lib _ff.lib)
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 HANDOFF_LAYOUT = ODB_FILE=$(abspath $(LAYOUT_DIR)/bittern_mc.odb)
 HANDOFF_TIMING := flow/timing_setup.tcl flow/final_setup.tcl flow/bittern_mc.sdc
@@ -17,27 +16,28 @@ COMMITTED_VIEWS := views
 
 .PHONY: handoff handoff-check handoff-test stage-report views-commit
 
-$(HANDOFF)/bittern_mc.gds: $(LAYOUT_DEF)
+$(HANDOFF)/$(VIEW).gds: $(LAYOUT_DEF)
 	@mkdir -p $(@D)
 	cp $(LAYOUT_DIR)/bittern_mc.gds $@
 
 # ABSTRACT AND NETLISTS
 # The layout tool's own first line gives way to the note that the file is built.
-$(HANDOFF)/bittern_mc.lef $(HANDOFF)/bittern_mc.v $(HANDOFF)/bittern_mc_lvs.v $(HANDOFF_WORK)/supply_straps.tsv &: \
+$(HANDOFF)/$(VIEW).lef $(HANDOFF)/$(VIEW).v $(HANDOFF)/$(VIEW)_lvs.v $(HANDOFF_WORK)/supply_straps.tsv &: \
     $(LAYOUT_DEF) flow/handoff.tcl
 	rm -rf $(HANDOFF_WORK)/abstract
 	mkdir -p $(HANDOFF_WORK)/abstract $(HANDOFF)
 	$(HANDOFF_LAYOUT) OUT=$(abspath $(HANDOFF_WORK)/abstract) \
 	  $(LAYOUT_CMD) flow/handoff.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
-	{ echo "# $(HANDOFF_NOTE)"; sed '1{/$(LAYOUT_VIEW_HEADER)/d}' $(HANDOFF_WORK)/abstract/bittern_mc.lef; } > $(HANDOFF)/bittern_mc.lef
-	mv $(HANDOFF_WORK)/abstract/bittern_mc.v $(HANDOFF_WORK)/abstract/bittern_mc_lvs.v $(HANDOFF)/
+	{ echo "# $(HANDOFF_NOTE)"; sed '1{/$(LAYOUT_VIEW_HEADER)/d}' $(HANDOFF_WORK)/abstract/bittern_mc.lef; } > $(HANDOFF)/$(VIEW).lef
+	mv $(HANDOFF_WORK)/abstract/bittern_mc.v $(HANDOFF)/$(VIEW).v
+	mv $(HANDOFF_WORK)/abstract/bittern_mc_lvs.v $(HANDOFF)/$(VIEW)_lvs.v
 	mv $(HANDOFF_WORK)/abstract/supply_straps.tsv $(HANDOFF_WORK)/
 	rm -rf $(HANDOFF_WORK)/abstract
 
 # CONSTRAINTS
 # Each mode's SDC is written from a session with that mode applied, as
 # sign-off reads it.
-$(HANDOFF)/bittern_mc_%.sdc: $(LAYOUT_DEF) flow/handoff_sdc.tcl $(HANDOFF_TIMING)
+$(HANDOFF)/$(VIEW)_%.sdc: $(LAYOUT_DEF) flow/handoff_sdc.tcl $(HANDOFF_TIMING)
 	rm -rf $(HANDOFF_WORK)/$*
 	mkdir -p $(HANDOFF_WORK)/$* $(HANDOFF)
 	$(HANDOFF_LAYOUT) SDC_FILE=$(abspath flow/bittern_mc.sdc) SIGNOFF_MODE=$* OUT=$(abspath $(HANDOFF_WORK)/$*) \
@@ -54,14 +54,14 @@ $(HANDOFF_WORK)/constraints.sdc: flow/bittern_mc.sdc
 
 handoff_corner = $(or $(if $(filter ss,$(1)),slow),$(if $(filter ff,$(1)),fast),$(error no corner for $(1)))
 
-$(HANDOFF)/bittern_mc_%.lib $(HANDOFF)/bittern_mc_%.spef: $(LAYOUT_DEF) $(HANDOFF_WORK)/constraints.sdc flow/handoff_timing.tcl $(HANDOFF_TIMING)
+$(HANDOFF)/$(VIEW)_%.lib $(HANDOFF)/$(VIEW)_%.spef: $(LAYOUT_DEF) $(HANDOFF_WORK)/constraints.sdc flow/handoff_timing.tcl $(HANDOFF_TIMING)
 	rm -rf $(HANDOFF_WORK)/$*
 	mkdir -p $(HANDOFF_WORK)/$* $(HANDOFF)
 	$(HANDOFF_LAYOUT) SDC_FILE=$(abspath $(HANDOFF_WORK)/constraints.sdc) SIGNOFF_MODE=func CORNER=$(call handoff_corner,$*) \
 	  OUT=$(abspath $(HANDOFF_WORK)/$*) $(LAYOUT_CMD) flow/handoff_timing.tcl > $(HANDOFF_WORK)/$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$*.log; exit 1; }
-	{ echo "/* $(HANDOFF_NOTE) */"; sed '1{/$(LAYOUT_VIEW_HEADER)/d}' $(HANDOFF_WORK)/$*/bittern_mc.lib; } > $(HANDOFF)/bittern_mc_$*.lib
-	mv $(HANDOFF_WORK)/$*/bittern_mc.spef $(HANDOFF)/bittern_mc_$*.spef
+	{ echo "/* $(HANDOFF_NOTE) */"; sed '1{/$(LAYOUT_VIEW_HEADER)/d}' $(HANDOFF_WORK)/$*/bittern_mc.lib; } > $(HANDOFF)/$(VIEW)_$*.lib
+	mv $(HANDOFF_WORK)/$*/bittern_mc.spef $(HANDOFF)/$(VIEW)_$*.spef
 	rm -rf $(HANDOFF_WORK)/$*
 
 # The block's own timing of a few ports at SS, which the SS model must match.
@@ -77,7 +77,8 @@ $(HANDOFF_WORK)/block_timing.tsv: $(LAYOUT_DEF) $(HANDOFF_WORK)/constraints.sdc 
 # STAGE REPORT AND MANIFEST
 stage-report:
 	@mkdir -p $(HANDOFF)
-	$(PYTHON) flow/stage_report.py $(BUILD) --outline $(OUTLINE) --out $(HANDOFF)/stage_report.txt
+	$(PYTHON) flow/stage_report.py $(BUILD) --outline $(OUTLINE) --out $(HANDOFF)/stage_report.txt \
+	  $(if $(VARIANT),--no-functional-eco)
 
 handoff: $(HANDOFF_FILES) $(HANDOFF_WORK)/block_timing.tsv stage-report
 	commit=$$(git rev-parse HEAD); \
@@ -89,27 +90,27 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_WORK)/block_timing.tsv stage-report
 	@cat $(HANDOFF)/MANIFEST.txt
 
 # CHECKS
-HANDOFF_CHECKED := $(addprefix $(HANDOFF)/,bittern_mc.lef bittern_mc.v bittern_mc_func.sdc bittern_mc_ss.lib bittern_mc_ff.lib) \
+HANDOFF_CHECKED := $(addprefix $(HANDOFF)/$(VIEW),.lef .v _func.sdc _ss.lib _ff.lib) \
                    $(HANDOFF_WORK)/supply_straps.tsv $(HANDOFF_WORK)/block_timing.tsv
 
 handoff-check: $(HANDOFF_CHECKED)
 	status=0; \
-	$(PYTHON) flow/check_lef.py $(HANDOFF)/bittern_mc.lef $(HANDOFF)/bittern_mc.v --outline $(OUTLINE) \
+	$(PYTHON) flow/check_lef.py $(HANDOFF)/$(VIEW).lef $(HANDOFF)/$(VIEW).v --outline $(OUTLINE) \
 	  --straps $(HANDOFF_WORK)/supply_straps.tsv || status=1; \
 	for corner in ss ff; do \
 	  timing=$$([ $$corner = ss ] && echo "--block-timing $(HANDOFF_WORK)/block_timing.tsv"); \
-	  echo "check_liberty: bittern_mc_$$corner.lib"; \
-	  $(PYTHON) flow/check_liberty.py $(HANDOFF)/bittern_mc_$$corner.lib $(HANDOFF)/bittern_mc.v \
-	    --sdc $(HANDOFF)/bittern_mc_func.sdc $$timing || status=1; \
+	  echo "check_liberty: $(VIEW)_$$corner.lib"; \
+	  $(PYTHON) flow/check_liberty.py $(HANDOFF)/$(VIEW)_$$corner.lib $(HANDOFF)/$(VIEW).v \
+	    --sdc $(HANDOFF)/$(VIEW)_func.sdc $$timing || status=1; \
 	done; \
 	exit $$status
 
 # Damaged copies of the abstract and the SS model must each fail a check.
 handoff-test: $(HANDOFF_CHECKED)
-	$(PYTHON) flow/test_handoff.py $(HANDOFF) $(HANDOFF_TEST) --outline $(OUTLINE) \
+	$(PYTHON) flow/test_handoff.py $(HANDOFF) $(HANDOFF_TEST) --outline $(OUTLINE) --view $(VIEW) \
 	  --straps $(HANDOFF_WORK)/supply_straps.tsv --block-timing $(HANDOFF_WORK)/block_timing.tsv
 
 # The committed copies, which sign-off compares with the built ones.
 views-commit: handoff-check
 	mkdir -p $(COMMITTED_VIEWS)
-	cp $(addprefix $(HANDOFF)/,bittern_mc.lef bittern_mc_ss.lib bittern_mc_ff.lib) $(COMMITTED_VIEWS)/
+	cp $(addprefix $(HANDOFF)/$(VIEW),.lef _ss.lib _ff.lib) $(COMMITTED_VIEWS)/

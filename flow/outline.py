@@ -55,6 +55,8 @@ def main():
     parser.add_argument("--aspect", type=float, default=1.6, help="height over width")
     parser.add_argument("--margin", type=float, default=2.16, help="die edge to core, um")
     parser.add_argument("--channel", type=float, default=10.0, help="pin channel of a macro pair, um")
+    parser.add_argument("--fixed", help="outline.mk of a frozen outline: check the netlist's starting utilization on it")
+    parser.add_argument("--tolerance", type=float, default=0.5, help="allowed distance from --utilization, percent")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -75,6 +77,24 @@ def main():
                     for cell, count in counts.items() if cell != MACRO)
     flops = sum(count for cell, count in counts.items() if scan_twin(cell) != cell)
     cells = sum(counts.values()) - counts[MACRO]
+
+    # FROZEN OUTLINE
+    # After RTL freeze the outline stays, and the netlist must still start
+    # at the utilization that sized it.
+    if args.fixed:
+        with open(args.fixed) as text:
+            found = re.search(r"^export CORE_AREA = ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)", text.read(), re.M)
+        if not found:
+            sys.exit(f"outline: {args.fixed}: no CORE_AREA")
+        low_x, low_y, high_x, high_y = (float(value) for value in found.groups())
+        utilization = 100 * (cell_area + macro_area) / ((high_x - low_x) * (high_y - low_y))
+        verdict = "ok" if abs(utilization - 100 * args.utilization) <= args.tolerance else "FAIL"
+        with open(args.output, "w") as out:
+            out.write(f"cells {cells}\nflops {flops}\ncell_area_um2 {cell_area:.1f}\nmacro_area_um2 {macro_area:.1f}\n"
+                      f"core_um2 {(high_x - low_x) * (high_y - low_y):.1f}\nutilization_pct {utilization:.2f}\n")
+        print(f"outline: {verdict} {cells} cells, {flops} flops, cell area {cell_area:.1f} um2, utilization "
+              f"{utilization:.2f}% of the core of {args.fixed}, {100 * args.utilization:g}% +- {args.tolerance:g} wanted")
+        sys.exit(0 if verdict == "ok" else 1)
 
     core_area = (cell_area + macro_area) / args.utilization
     width = snap(math.sqrt(core_area / args.aspect), SITE_WIDTH)

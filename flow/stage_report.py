@@ -115,6 +115,8 @@ def main():
     parser.add_argument("build", help="the flow's build folder (build/flow)")
     parser.add_argument("--outline", help="outline.mk with the core; default the build's own")
     parser.add_argument("--out")
+    parser.add_argument("--no-functional-eco", action="store_true",
+                        help="the product has no functional ECO; its layout is that of the ECO round")
     args = parser.parse_args()
 
     report = Report(args.build, os.path.join(args.build, "orfs", "logs", "asap7", "bittern_mc"))
@@ -253,40 +255,41 @@ def main():
     # The functional ECO on the 1.0 layout. Our own reports time the final
     # layout one corner a session, as sign-off does, and stand in for the
     # ECO's figures where they exist.
-    row = {"stage": "1.1 ECO", "overflow": "-"}
-    rlast_path = report.path("rlast", "layout", "eco.txt")
-    rlast = report.pairs(rlast_path) if os.path.exists(rlast_path) else None
-    if rlast:
-        netlist = report.path("rlast", "layout", "bittern_mc.v")
-        row["cells"] = str(cells_of(netlist)[0]) if os.path.exists(netlist) else report.missing(f"no {netlist}")
-        rlast_metrics = os.path.join(report.logs, "rlast", "6_report.json")
-        if os.path.exists(rlast_metrics):
-            metrics = report.metrics(rlast_metrics)
-            placed = metrics["finish__design__instance__area"] - metrics["finish__design__instance__area__class:fill_cell"]
-            row["area"] = f"{placed - metrics['finish__design__instance__area__class:macro']:.1f}"
-            row["utilization"] = f"{100 * placed / core:.1f}"
+    if not args.no_functional_eco:
+        row = {"stage": "1.1 ECO", "overflow": "-"}
+        rlast_path = report.path("rlast", "layout", "eco.txt")
+        rlast = report.pairs(rlast_path) if os.path.exists(rlast_path) else None
+        if rlast:
+            netlist = report.path("rlast", "layout", "bittern_mc.v")
+            row["cells"] = str(cells_of(netlist)[0]) if os.path.exists(netlist) else report.missing(f"no {netlist}")
+            rlast_metrics = os.path.join(report.logs, "rlast", "6_report.json")
+            if os.path.exists(rlast_metrics):
+                metrics = report.metrics(rlast_metrics)
+                placed = metrics["finish__design__instance__area"] - metrics["finish__design__instance__area__class:fill_cell"]
+                row["area"] = f"{placed - metrics['finish__design__instance__area__class:macro']:.1f}"
+                row["utilization"] = f"{100 * placed / core:.1f}"
+            else:
+                row["area"] = row["utilization"] = report.missing(f"no {rlast_metrics}")
+            row["violations"] = f"{report.number(rlast_path, rlast, 'router_violations'):.0f}"
+            slow, fast = (report.path("reports", scene, "summary.tsv") for scene in ("func_slow", "func_fast"))
+            current = os.path.exists(slow) and os.path.exists(fast) and (
+                min(os.path.getmtime(slow), os.path.getmtime(fast)) >= os.path.getmtime(rlast_path))
+            if current:
+                slow_values, fast_values = report.pairs(slow), report.pairs(fast)
+                row["setup_wns"] = f"{report.number(slow, slow_values, 'setup_wns_ps'):.1f}"
+                row["setup_tns"] = f"{report.number(slow, slow_values, 'setup_tns_ps'):.1f}"
+                row["hold_wns"] = f"{report.number(fast, fast_values, 'hold_wns_ps'):.1f}"
+                report.remarks.append("1.1 ECO timing comes from make reports, one corner a session as sign-off times it. "
+                                      "The finish and ECO rows are the 1.0 ECO stage's own timing with both corners loaded.")
+            else:
+                row["setup_wns"] = f"{report.number(rlast_path, rlast, 'after_setup_wns_ps'):.1f}"
+                row["hold_wns"] = f"{report.number(rlast_path, rlast, 'after_hold_wns_ps'):.1f}"
+                row["setup_tns"] = report.missing(f"no {slow} and {fast} from make reports newer than the 1.1 ECO")
+            row["time"] = report.run_time(("6_report",), "rlast")
         else:
-            row["area"] = row["utilization"] = report.missing(f"no {rlast_metrics}")
-        row["violations"] = f"{report.number(rlast_path, rlast, 'router_violations'):.0f}"
-        slow, fast = (report.path("reports", scene, "summary.tsv") for scene in ("func_slow", "func_fast"))
-        current = os.path.exists(slow) and os.path.exists(fast) and (
-            min(os.path.getmtime(slow), os.path.getmtime(fast)) >= os.path.getmtime(rlast_path))
-        if current:
-            slow_values, fast_values = report.pairs(slow), report.pairs(fast)
-            row["setup_wns"] = f"{report.number(slow, slow_values, 'setup_wns_ps'):.1f}"
-            row["setup_tns"] = f"{report.number(slow, slow_values, 'setup_tns_ps'):.1f}"
-            row["hold_wns"] = f"{report.number(fast, fast_values, 'hold_wns_ps'):.1f}"
-            report.remarks.append("1.1 ECO timing comes from make reports, one corner a session as sign-off times it. "
-                                  "The finish and ECO rows are the 1.0 ECO stage's own timing with both corners loaded.")
-        else:
-            row["setup_wns"] = f"{report.number(rlast_path, rlast, 'after_setup_wns_ps'):.1f}"
-            row["hold_wns"] = f"{report.number(rlast_path, rlast, 'after_hold_wns_ps'):.1f}"
-            row["setup_tns"] = report.missing(f"no {slow} and {fast} from make reports newer than the 1.1 ECO")
-        row["time"] = report.run_time(("6_report",), "rlast")
-    else:
-        for key in ("cells", "area", "utilization", "violations", "setup_wns", "setup_tns", "hold_wns", "time"):
-            row[key] = report.missing(f"no {rlast_path}")
-    rows.append(row)
+            for key in ("cells", "area", "utilization", "violations", "setup_wns", "setup_tns", "hold_wns", "time"):
+                row[key] = report.missing(f"no {rlast_path}")
+        rows.append(row)
 
     # TABLE
     widths = [max(len(title), *(len(row[key]) for row in rows)) for key, title in COLUMNS]

@@ -77,19 +77,20 @@ def main():
     parser.add_argument("--straps", required=True)
     parser.add_argument("--block-timing", required=True)
     parser.add_argument("--outline", required=True)
+    parser.add_argument("--view", default="bittern_mc", help="name of the views, without suffix")
     args = parser.parse_args()
 
     shutil.rmtree(args.work, ignore_errors=True)
     os.makedirs(args.work)
-    netlist = os.path.join(args.views, "bittern_mc.v")
-    lef_path = os.path.join(args.views, "bittern_mc.lef")
-    lib_path = os.path.join(args.views, "bittern_mc_ss.lib")
+    netlist = os.path.join(args.views, f"{args.view}.v")
+    lef_path = os.path.join(args.views, f"{args.view}.lef")
+    lib_path = os.path.join(args.views, f"{args.view}_ss.lib")
 
     def check_lef(path):
         return [f"{HERE}/check_lef.py", path, netlist, "--outline", args.outline, "--straps", args.straps]
 
     def check_liberty(path):
-        return [f"{HERE}/check_liberty.py", path, netlist, "--sdc", os.path.join(args.views, "bittern_mc_func.sdc"),
+        return [f"{HERE}/check_liberty.py", path, netlist, "--sdc", os.path.join(args.views, f"{args.view}_func.sdc"),
                 "--block-timing", args.block_timing]
 
     results = [run("clean abstract", check_lef(lef_path)), run("clean SS model", check_liberty(lib_path))]

@@ -478,6 +478,161 @@ Sign-off takes at most twelve runs of a bench. The configuration of release
 1.1 therefore lists ``rlast`` in place of ``basic``, whose case it plays in
 full with every check, and ``make rlast-sim`` runs all thirteen.
 
+Coefficient case
+----------------
+
+The ``coefs`` case puts every row of the coefficient ROMs of
+``bmc_coef_pkg`` through every lane, in the H and in the V filter. These are
+the 193 rows of ``Warped_Filters`` and the 16 phases of each of the six
+subpel types, the two 4-tap types of blocks 4 samples wide or tall included.
+Lane j filters the block columns j, j + LANES and so on, counted inside each
+8x8 sub-block of a warped block. The generator counts the rows that each lane
+meets for the 4 lanes of the released design and for the 2 of the
+derivative, and it writes no case while one is missing. The run is not one of
+the twelve of ``design.json`` and ``make sim``. ``make sim-one TEST=coefs``
+runs it.
+
+A row that the case meets must also be seen to matter. For each lane count,
+lane, filter and row the generator puts a wrong row in that lane alone and
+filters the case again with the model's arithmetic. The wrong rows are every
+other row of the same ROM (the six subpel types form one ROM), the row with
+one tap 1 higher or 1 lower, and the row with one tap taken from another row,
+which is what a wrong case value in one tap's table of the V filter gives.
+Each of them must change at least one output sample after InterRound0,
+InterRound1 and the clip. Rows that are equal, such as phase 0 of every
+subpel type or rows 191 and 192, are not told apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - blocks
+     - setting
+     - rows met
+   * - 32 compound 8x8 Cb blocks
+     - two phases a reference
+     - every phase of EIGHTTAP, SMOOTH, SHARP and BILINEAR
+   * - 16 compound 4x4 Cb blocks
+     - two phases a reference, EIGHTTAP and SHARP both for the 4-tap
+       EIGHTTAP
+     - every phase of the two 4-tap types
+   * - 64 8x8 warp blocks
+     - beta ±9344, delta ±16320, alpha and gamma 0
+     - V rows 0 to 192, each in two blocks or more, H rows 9 apart
+   * - 38 8x8 warp blocks, in pairs
+     - beta 9344, delta 0 (V row 69), V sums at rounding edges
+     - H rows 0 to 18 and 175 to 192 in window rows 0, 1, 13 and 14
+
+The content is random, 64 to 959 at 10 bits, and the case's ``mem.hex``
+writes it over slot 4 of the shared frames: 96x64 Cb samples under the
+simple blocks and a 16x16 luma patch of its own under each warp block. The
+simple blocks are compound because InterRound1 of 7 keeps a coefficient
+that is one off visible in most samples.
+
+With alpha and gamma 0, a window row meets the same H row and an output row
+the same V row in every column, and so in every lane. 7 beta and 4 delta
+stay just below 2^16, the limits of ``warpValid``. The LocalWarpParams of
+these blocks go past the clamp of 2^13 that AV1 puts on the non-diagonal
+terms of a warp model, which the interface note does not ask for. Under that
+clamp, columns 1 to 7 of a sub-block reach H rows 2 to 190 and V rows 7 to
+185 at most (a search over the clamped models), so the outer rows reach
+lane 0 only.
+
+Outside column 0, H rows 0 to 8 and 184 to 192 are met in window row 0 or
+14 only. Such a window row reaches the output only through tap 0 of output
+row 0 or tap 7 of output row 7, and no row of ``Warped_Filters`` has more
+than 4 there. A coefficient one off then moves the V sum by at most 512,
+which InterRound1 (2048) hides in most samples. The tuned blocks therefore
+set two samples of each column (under the last taps of window rows 3 and 7,
+or 10 and 7) so that the V sum of output row 0 or 7 sits exactly at a
+rounding edge. It is 1023 modulo 2048 in
+columns 0 to 3, where any rise shows, and 1024 in columns 4 to 7, where any
+fall shows. Each block is followed by one with the same content and the
+edges swapped, so every lane has both edges at both lane counts. Without
+the tuning, 7,619 wrong rows of 212 lane rows changed no sample. With it,
+none does.
+
+The generator prints the rows met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - filter
+     - ``Warped_Filters``
+     - each subpel type
+   * - 4
+     - H, V
+     - 772 of 772
+     - 64 of 64
+   * - 2
+     - H, V
+     - 386 of 386
+     - 32 of 32
+
+The case has 150 commands, 2,784 beats and 11,136 samples, about 5,300
+lane cycles at the filter bound. On the RTL the last beat comes at cycle
+18,891 and the run takes 1.0 s of Verilator on a quiet machine, 1.6 s on a
+loaded one. The generator's check takes about 2.5 s.
+
+``--leave-out [LANES/]LANE:FILTER:TABLE:INDEX`` of ``model/gen_cases.py``
+counts one row as not met, for 4 lanes unless given (``2:V:warp:147``,
+``2/1:H:smooth4:7``). ``make cases-test`` generates the case into
+``build/cases-test`` without lane 2's V row 147 and passes only when the
+generator stops with ``coefs: filter rows not reached: 4/2:V:warp:147`` and
+nothing else. It is in ``CI_EXTRA``. A copy of the case with flat content
+stopped with 550,860 wrong rows that change no sample.
+
+We built copies of the RTL with one wrong coefficient in one lane, with the
+lane number as a parameter of ``bmc_lane``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy of the RTL
+     - ``coefs``
+     - other run
+   * - lane 2, V tap group 2 (of ``g_v_coef``) reads row 146 for row 147,
+       tap 2 is 3 instead of 4
+     - ``command 66 beat 5 of 16: pred_data 020d0128033f0280, expected
+       020d012c033f0280``
+     - ``warp`` fails at command 10
+   * - the same in tap groups 3, 4, 5 and 6
+     - fails at the same beat
+     - ``warp`` fails at command 10
+   * - the same in tap group 0
+     - passes
+     - ``warp`` passes
+   * - lane 2, row 147 gives the default code in V tap group 0, which drops
+       its correction field (the V sum is 16 short)
+     - passes
+     - ``warp`` fails at command 23
+   * - lane 1, H row 2 with tap 5 of row 3 (1 instead of 0), met in window
+       row 0 only
+     - ``command 116 beat 2 of 16: pred_data 0028003600430067, expected
+       0028003600440067``
+     - ``warp`` passes
+   * - lane 3, V tap group 5 reads 4-tap SMOOTH phase 6 for phase 7 (10
+       instead of 12)
+     - ``command 39 beat 5 of 8: pred_data 771e888f85f28210, expected
+       7791888f85f28210``
+     - ``basic`` passes
+
+Rows 146 and 147 agree in taps 0, 1 and 7 and in the correction field, so
+the change is equivalent in groups 0, 1 and 7. In the other groups the
+``warp`` run fails already, since it filters rows 146 and 147 in lane 2 in
+11 and 8 samples.
+
+Limits of the case:
+
+* The check replaces coefficients, not the correction field of a ROM word.
+  An error there shifts the whole sum by a multiple of 4, which shows only
+  where a sum lies that close to a rounding edge. By the model, a V sum 16
+  short shows for 83 of the 1,158 lane rows of ``Warped_Filters``, and the
+  copy above with the lost correction field passes.
+* The 2-lane counts use the lane map of the model. The case has not run on
+  a 2-lane build.
+* Sign-off runs twelve runs, so its mutation check does not see this case.
+
 Building and running
 --------------------
 

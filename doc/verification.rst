@@ -50,6 +50,9 @@ their values.
      - synthetic reference frames and their memory layout
    * - ``model/gen_cases.py``
      - the runs below
+   * - ``model/coef_cover.py``
+     - filter rows that the ``coefs`` case meets in each lane, and the
+       wrong rows that would change none of its samples
    * - ``model/test_model.py``
      - self-checks of the model and of the generated files
 
@@ -344,9 +347,16 @@ estimates for sizing the runs, not measurements.
      - 120
      - 30,720
      - 11,000
+   * - ``coefs``
+     - every row of every coefficient table in every lane, for 4 and for 2
+       lanes, in H and in V, over random 10-bit content (see the testbench
+       note). Not one of the twelve runs
+     - 150
+     - 11,136
+     - 5,300
 
-The whole of ``tests/cases`` takes 6.4 MB, of which the shared frames take
-2.6 MB.
+The whole of ``tests/cases`` takes 6.7 MB, of which the shared frames take
+2.7 MB.
 
 Run limits
 ----------
@@ -425,6 +435,9 @@ copy of the model or of the generated files.
   sections 7.11.3.4 and 7.11.3.5 near and beyond the frame edges.
 * Every sample of a block is delivered once, with ``pred_last`` on the last
   beat only and zeros in the fields without a sample.
+* The counter of the ``coefs`` case puts block column c in lane c modulo
+  LANES, and its judgement of every wrong row agrees with filtering a few
+  blocks again with that row, clipped samples included.
 * Commands survive packing and parsing, and each command error is found.
 * Register masks and ``apb_pslverr`` follow the register table.
 * The generated files have the formats above, every op is one of the table
@@ -441,7 +454,7 @@ From the repository root::
     make cases          # python3 model/gen_cases.py --out tests/cases
     make model-check    # python3 model/test_model.py
 
-``make cases`` takes about 7 seconds and ``make model-check`` about 12.
+``make cases`` takes about 10 seconds and ``make model-check`` about 19.
 ``python3 model/gen_cases.py --only warp obmc`` regenerates some runs only.
 
 Mutation survivors
@@ -541,9 +554,11 @@ patch:
      - not built by hand
    * - the case value 147 of the V coefficient table read as 146 in one
        coefficient group of lane 2
-     - a warped sample of lane 2 whose V phase index is 146 or 147 gets the
-       wrong coefficient. No case filters that phase in lane 2
-     - open: needs a warp case with that phase in lane 2
+     - none in tap groups 0, 1 and 7, where rows 146 and 147 agree. In the
+       other groups tap t of row 147 is wrong in lane 2, whose samples of
+       rows 146 and 147 the ``warp`` run filters
+     - built by hand for groups 0 and 2 to 6: group 0 passes ``warp`` and
+       ``coefs``, the others fail both
    * - ``core_rst_early`` left out of the gate of ``cmd_ready``
      - ``cmd_ready`` falls one edge later when a core reset begins, with the
        leaves, while the logic behind it still runs
@@ -555,9 +570,11 @@ patch:
      - open: the test-mode phase of the ``resets`` run does not tell the two
        apart
 
-The effects of the last three are our reading of the RTL; none of them was
-built by hand or run. They came with the new draw and have no better test
-yet, and the README lists them as open.
+The effects of the last two are our reading of the RTL; neither was built by
+hand or run. They came with the new draw and have no better test yet, and
+the README lists them as open. It lists the coefficient mutant as well,
+which the testbench note (Coefficient case) shows to be either caught by
+the ``warp`` run or equivalent, in the groups we built.
 
 Known gaps
 ----------

@@ -6,12 +6,15 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import coef_cover
 import command as cmd
 import frames
 import tile_code
 from command import Command, Neighbor, MODE_OBMC, MODE_SIMPLE, MODE_WARP
-from inter_pred import (WARPEDMODEL_NONDIAGAFFINE_CLAMP, WARPEDMODEL_PREC_BITS,
-                        WARPEDMODEL_TRANS_CLAMP, clip3, setup_shear, warp_projection)
+from av1_tables import WARPED_FILTERS
+from inter_pred import (INTER_ROUND0, WARPEDMODEL_NONDIAGAFFINE_CLAMP, WARPEDMODEL_PREC_BITS,
+                        WARPEDMODEL_TRANS_CLAMP, clip3, round2, setup_shear, warp_filter_row,
+                        warp_projection)
 from reference import FLAG_DECERR, FLAG_SLVERR, Memory
 from session import (CB_OFFSET, CHROMA_PITCH, COMMIT_BUSY, CR_OFFSET, CTRL, CTRL_COMMIT,
                      CTRL_ERR_CLEAR, FORMAT, FRAME_SIZE, LUMA_PITCH, STATUS, Session, ref_base_hi,
@@ -1235,6 +1238,224 @@ def case_random(case):
     session.check_status()
 
 
+# COEFFICIENTS
+# Every row of every coefficient table through every lane, in H and in V, over
+# random 10-bit content. Lane j filters the block columns j, j + LANES and so on,
+# inside each sub-block for warp, so the rows are counted for 4 and for 2 lanes.
+# The simple blocks are compound, whose InterRound1 of 7 shows a small change of
+# a coefficient. The warp blocks are 8x8, each on a 16x16 luma patch of its own,
+# with alpha and gamma 0, so that a window row (H) or an output row (V) meets the
+# same Warped_Filters row in every lane. Their models go past the 2^13 clamp of
+# AV1's warp estimation, up to the limits of warpValid, because under that clamp
+# the outer rows of both filters reach column 0 of a sub-block only.
+COEF_SLOT = 4
+COEF_AREA = (32, 16, 96, 64)             # Cb content of the simple blocks: x, y, width, height
+COEF_PATCH = 16                          # luma patch of a warp block
+COEF_SAMPLES = (64, 959)                 # range of the random content
+COEF_BETA = 9344                         # 7 beta below 2^16, about 9 rows of the table a window row
+COEF_DELTA = 16320                       # 4 delta below 2^16, about 16 rows of the table an output row
+EDGE_PHASE_Y = 5120                      # V row 69 in every output row
+
+
+def coef_content(rng, width, height):
+    low, high = COEF_SAMPLES
+    return [[rng.randint(low, high) for _ in range(width)] for _ in range(height)]
+
+
+def write_content(case, config, plane, x0, y0, image):
+    for ty in range(len(image) // tile_code.TILE_HEIGHT):
+        for tx in range(len(image[0]) // tile_code.TILE_WIDTH):
+            bits = tile_code.encode(frames.tile_samples(image, tx, ty), case.rng.getrandbits(768))
+            address = config.slot_address(COEF_SLOT, plane, x0 // tile_code.TILE_WIDTH + tx,
+                                          y0 // tile_code.TILE_HEIGHT + ty)
+            case.override_slot(address, bits)
+
+
+def coef_simple_blocks(rng):
+    """Compound 8x8 blocks for the 8-tap types and 4x4 blocks for the 4-tap types, each
+    with two phases a reference."""
+    x0, y0, width, height = COEF_AREA
+    spots = [(x, y) for y in range(y0 + 8, y0 + height - 8, 8) for x in range(x0 + 8, x0 + width - 8, 8)]
+    rng.shuffle(spots)
+    blocks = []
+    for b in range(32):
+        phase_x, phase_y = 2 * (b % 8), 2 * (b // 4 % 8)
+        blocks.append((8, b // 8, b % 4, phase_x, phase_y))
+    # EIGHTTAP and SHARP both give the 4-tap EIGHTTAP
+    for b in range(16):
+        blocks.append((4, (0, 2, 1, 1)[b // 4], (0, 1, 2, 1)[b % 4], 2 * (b % 8), 2 * (b // 2)))
+
+    commands = []
+    for size, filter_x, filter_y, phase_x, phase_y in blocks:
+        x, y = spots.pop()
+        command = Command(mode=MODE_SIMPLE, compound=1, plane=1, ref0=COEF_SLOT, ref1=COEF_SLOT,
+                          log2w=log2(size), log2h=log2(size), filter_x=filter_x, filter_y=filter_y,
+                          x=x, y=y)
+        # chroma motion is in 1/16 sample, so every phase is reachable
+        reach = [16 * rng.randrange(-2, 2) for _ in range(4)]
+        command.mv0_row, command.mv1_row = reach[0] + phase_y, reach[1] + phase_y + 1
+        command.mv0_col, command.mv1_col = reach[2] + phase_x, reach[3] + phase_x + 1
+        commands.append(command)
+    return commands
+
+
+def coef_warp(patch_x, patch_y, beta, phase_x, delta, phase_y):
+    """An 8x8 luma warp block whose 15x15 window is the patch at patch_x, patch_y."""
+    one = 1 << WARPEDMODEL_PREC_BITS
+    params = [0, 0, one, beta, 0, one + delta]
+    valid, *shear = setup_shear(params)
+    assert valid and shear == [0, beta, 0, delta], shear
+    command = Command(mode=MODE_WARP, ref0=COEF_SLOT, log2w=3, log2h=3, x=patch_x, y=patch_y)
+    command.warp_params = params
+    command.alpha, command.beta, command.gamma, command.delta = shear
+
+    # translation that projects the sub-block centre to the patch centre with the phases
+    ix4, sx4, iy4, sy4 = warp_projection(0, params, patch_x, patch_y, 0, 0)
+    params[0] += ((patch_x + 7 - ix4) << WARPEDMODEL_PREC_BITS) + phase_x - sx4
+    params[1] += ((patch_y + 7 - iy4) << WARPEDMODEL_PREC_BITS) + phase_y - sy4
+    assert all(abs(value) < WARPEDMODEL_TRANS_CLAMP for value in params[:2])
+    return command
+
+
+def filter_rows(command):
+    """Warped_Filters rows of the 15 window rows (H) and the 8 output rows (V)."""
+    _, sx4, _, sy4 = warp_projection(0, command.warp_params, command.x, command.y, 0, 0)
+    horizontal = [WARPED_FILTERS[warp_filter_row(sx4 + command.beta * i1)] for i1 in range(-7, 8)]
+    vertical = [WARPED_FILTERS[warp_filter_row(sy4 + command.delta * i1)] for i1 in range(-4, 4)]
+    return horizontal, vertical
+
+
+# A change of an H row that only window row 0 or 14 meets reaches the output
+# through a V tap of at most 4, too little to pass InterRound1 of 11. Two samples
+# of each column are therefore set so that the V sum of output row 0 (or 7) sits
+# exactly at a rounding edge: 1023 modulo 2048 where any rise shows, 1024 where any
+# fall shows. Each such block comes twice, with the two edges swapped. Content on
+# which the edges cannot be reached without a clip is drawn again.
+def tune_edges(patch, command, output_row, rising):
+    horizontal, vertical = filter_rows(command)
+    taps = vertical[output_row]
+    coarse, fine = (3, 7) if output_row == 0 else (10, 7)
+    low, high = COEF_SAMPLES
+
+    def intermediate(row, column):
+        samples = patch[row][column:column + 8]
+        return round2(sum(c * s for c, s in zip(horizontal[row], samples)), INTER_ROUND0)
+
+    def last_tap(row):
+        return max(k for k in range(8) if horizontal[row][k])
+
+    # Column by column, each through the samples under the last tap of its rows, which
+    # no column to the left reads.
+    for column in range(8):
+        target = 1023 if rising[column] else 1024
+        total = sum(taps[t] * intermediate(output_row + t, column) for t in range(8))
+        fine_tap = fine - output_row
+        coarse_tap = coarse - output_row
+        fine_column = column + last_tap(fine)
+        coarse_column = column + last_tap(coarse)
+        rest = (total - taps[fine_tap] * intermediate(fine, column)
+                - taps[coarse_tap] * intermediate(coarse, column))
+
+        fine_values = {}
+        for value in range(low, high + 1):
+            patch[fine][fine_column] = value
+            fine_values.setdefault(taps[fine_tap] * intermediate(fine, column), value)
+        smallest = min(fine_values)
+        found = None
+        for value in range(low, high + 1):
+            patch[coarse][coarse_column] = value
+            partial = rest + taps[coarse_tap] * intermediate(coarse, column)
+            first = smallest + (target - partial - smallest) % 2048
+            for part in range(first, max(fine_values) + 1, 2048):
+                if part in fine_values and 1 <= round2(partial + part, 11) <= 1022:
+                    found = value, fine_values[part]
+                    break
+            if found:
+                break
+        if not found:
+            return False
+        patch[coarse][coarse_column], patch[fine][fine_column] = found
+        total = sum(taps[t] * intermediate(output_row + t, column) for t in range(8))
+        assert total % 2048 == target, (total, target)
+    return True
+
+
+def coef_spread(n):
+    """Phase and step sign of block n of 32: the first 16 step up from the bottom of
+    Warped_Filters, one row further each, the others down from the top."""
+    if n < 16:
+        return 1024 * n + 128, 1
+    return 1024 * (n + 32) + 896, -1
+
+
+def coef_warp_blocks(rng):
+    commands = []
+    patches = []
+    per_row = frames.FRAME_WIDTH // COEF_PATCH
+
+    def add(beta, phase_x, delta, phase_y):
+        n = len(commands)
+        commands.append(coef_warp(COEF_PATCH * (n % per_row), COEF_PATCH * (n // per_row),
+                                  beta, phase_x, delta, phase_y))
+        return commands[-1]
+
+    # V rows 16 apart and H rows 9 apart, twice over with other content and pairs
+    for n in range(64):
+        phase_x, sign_x = coef_spread((n + (8 if n < 32 else 20)) % 32)
+        phase_y, sign_y = coef_spread(n % 32)
+        add(sign_x * COEF_BETA, phase_x, sign_y * COEF_DELTA, phase_y)
+        patches.append(coef_content(rng, COEF_PATCH, COEF_PATCH))
+
+    # H rows 0 to 17 in window rows 0 and 1, rows 175 to 192 in window rows 13 and 14
+    for m in list(range(10)) + list(range(55, 64)):
+        phase_x = 1024 * m + (128 if m < 10 else 896)
+        output_row = 0 if m < 10 else 7
+        first = add(COEF_BETA, phase_x, 0, EDGE_PHASE_Y)
+        second = add(COEF_BETA, phase_x, 0, EDGE_PHASE_Y)
+        rising = [column < 4 for column in range(8)]
+        while True:
+            patch = coef_content(rng, COEF_PATCH, COEF_PATCH)
+            swapped = [list(row) for row in patch]
+            if (tune_edges(patch, first, output_row, rising)
+                    and tune_edges(swapped, second, output_row, [not r for r in rising])):
+                break
+        patches += [patch, swapped]
+    return commands, [(command.x, command.y, patch) for command, patch in zip(commands, patches)]
+
+
+def case_coefs(case, leave_out=()):
+    session = case.session
+    config = shared_config(1)
+    x0, y0, width, height = COEF_AREA
+    write_content(case, config, 1, x0, y0, coef_content(case.rng, width, height))
+    warps, patches = coef_warp_blocks(case.rng)
+    for patch_x, patch_y, patch in patches:
+        write_content(case, config, 0, patch_x, patch_y, patch)
+    case.start_frame_config(config)
+
+    commands = coef_simple_blocks(case.rng) + warps
+    commands[0].frame_start = 1
+    trace = coef_cover.FilterTrace()
+    for command in commands:
+        case.send(command)
+        coef_cover.trace_command(case.memory, config, command, trace)
+    session.drain()
+    session.check_status()
+
+    reached = coef_cover.reached_pairs(trace)
+    for pair in leave_out:
+        reached.pop(pair, None)
+    for line in coef_cover.coverage_lines(reached):
+        print("coefs: " + line)
+    missing = coef_cover.missing_pairs(reached)
+    if missing:
+        raise SystemExit("coefs: filter rows not reached: " + " ".join(map(coef_cover.pair_name, missing)))
+    hidden = coef_cover.hidden_changes(reached)
+    if hidden:
+        first = ", ".join("%s %s" % (coef_cover.pair_name(pair), name) for pair, name in hidden[:20])
+        raise SystemExit("coefs: %d wrong rows change no sample, first %s" % (len(hidden), first))
+
+
 CASES = [
     ("basic", case_basic, 101),
     ("workload", case_workload, 202),
@@ -1248,6 +1469,7 @@ CASES = [
     ("random", case_random, 1010),
     ("footprints", case_footprints, 1111),
     ("holds", case_holds, 1212),
+    ("coefs", case_coefs, 1313),
 ]
 
 
@@ -1275,6 +1497,9 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
     parser.add_argument("--only", nargs="*", help="case names to generate")
+    parser.add_argument("--leave-out", action="append", default=[], type=coef_cover.parse_pair,
+                        metavar="[LANES/]LANE:FILTER:TABLE:INDEX",
+                        help="filter row that the coefs case counts as not reached")
     arguments = parser.parse_args()
     out = os.path.normpath(arguments.out)
 
@@ -1292,6 +1517,8 @@ def main():
         case = Case(name, shared, seed)
         if name == "edges":
             builder(case, frame_images)
+        elif name == "coefs":
+            builder(case, arguments.leave_out)
         else:
             builder(case)
         cycle_limit, read_limit = run_limits(name)

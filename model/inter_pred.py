@@ -22,6 +22,9 @@ EIGHTTAP_SMOOTH = 1
 EIGHTTAP_SHARP = 2
 BILINEAR = 3
 
+# Table number that a trace gives Warped_Filters, after the six subpel tables
+WARP_TABLE = len(SUBPEL_FILTERS)
+
 # Div_Lut entries are the rounded quotients (1 << 22) / (256 + f). The test checks
 # them against values of the table in section 7.11.3.7.
 DIV_LUT = [((1 << 22) + (256 + f) // 2) // (256 + f) for f in range(DIV_LUT_NUM)]
@@ -83,15 +86,18 @@ def filter_index(interp_filter, size):
 
 
 # BLOCK INTER PREDICTION, section 7.11.3.4
-def block_inter_prediction(ref, start_x, start_y, step_x, step_y, w, h, filter_x, filter_y, round1):
-    """ref.window(x0, y0, width, height) gives clamped samples, indexed [row][column]."""
+def block_inter_prediction(ref, start_x, start_y, step_x, step_y, w, h, filter_x, filter_y, round1,
+                           trace=None):
+    """ref.window(x0, y0, width, height) gives clamped samples, indexed [row][column].
+    A trace, when given, is told of every filter row that the block applies."""
     intermediate_height = (((h - 1) * step_y + (1 << SCALE_SUBPEL_BITS) - 1) >> SCALE_SUBPEL_BITS) + 8
     x0 = (start_x >> 10) - 3
     y0 = (start_y >> 10) - 3
     last_column = ((start_x + step_x * (w - 1)) >> 10) + 4
     window = ref.window(x0, y0, last_column - x0 + 1, intermediate_height)
 
-    horizontal = SUBPEL_FILTERS[filter_index(filter_x, w)]
+    horizontal_type = filter_index(filter_x, w)
+    horizontal = SUBPEL_FILTERS[horizontal_type]
     intermediate = []
     for r in range(intermediate_height):
         row = window[r]
@@ -104,9 +110,12 @@ def block_inter_prediction(ref, start_x, start_y, step_x, step_y, w, h, filter_x
             for t in range(8):
                 s += coefficients[t] * row[base + t]
             out.append(round2(s, INTER_ROUND0))
+            if trace is not None:
+                trace.horizontal(horizontal_type, (p >> 6) & SUBPEL_MASK, c, r, row[base:base + 8], out[-1])
         intermediate.append(out)
 
-    vertical = SUBPEL_FILTERS[filter_index(filter_y, h)]
+    vertical_type = filter_index(filter_y, h)
+    vertical = SUBPEL_FILTERS[vertical_type]
     pred = []
     for r in range(h):
         p = (start_y & 1023) + step_y * r
@@ -118,13 +127,16 @@ def block_inter_prediction(ref, start_x, start_y, step_x, step_y, w, h, filter_x
             for t in range(8):
                 s += coefficients[t] * intermediate[base + t][c]
             out.append(round2(s, round1))
+            if trace is not None:
+                trace.vertical(vertical_type, (p >> 6) & SUBPEL_MASK, c, r, base, s, round1)
         pred.append(out)
     return pred
 
 
-def predict_translation(ref, plane, x, y, w, h, mv_row, mv_col, filter_x, filter_y, round1):
+def predict_translation(ref, plane, x, y, w, h, mv_row, mv_col, filter_x, filter_y, round1, trace=None):
     start_x, start_y, step_x, step_y = scale_motion_vector(plane, x, y, mv_row, mv_col)
-    return block_inter_prediction(ref, start_x, start_y, step_x, step_y, w, h, filter_x, filter_y, round1)
+    return block_inter_prediction(ref, start_x, start_y, step_x, step_y, w, h, filter_x, filter_y, round1,
+                                  trace)
 
 
 # RESOLVE DIVISOR, section 7.11.3.7
@@ -186,9 +198,10 @@ def warp_filter_row(phase):
     return offs
 
 
-def block_warp(ref, plane, warp_params, shear, x, y, i8, j8, w, h, round1, used_rows=None):
+def block_warp(ref, plane, warp_params, shear, x, y, i8, j8, w, h, round1, used_rows=None, trace=None):
     """One 8x8 sub-block of pred (before Clip1), indexed [row][column] within the sub-block.
-    used_rows collects the Warped_Filters rows that the sub-block reads."""
+    used_rows collects the Warped_Filters rows that the sub-block reads, and a trace is
+    told of every row that it applies."""
     alpha, beta, gamma, delta = shear
     ix4, sx4, iy4, sy4 = warp_projection(plane, warp_params, x, y, i8, j8)
     window = ref.window(ix4 - 7, iy4 - 7, 15, 15)
@@ -207,6 +220,8 @@ def block_warp(ref, plane, warp_params, shear, x, y, i8, j8, w, h, round1, used_
             for i3 in range(8):
                 s += coefficients[i3] * row[i2 - 3 + i3 + 7]
             out.append(round2(s, INTER_ROUND0))
+            if trace is not None:
+                trace.horizontal(WARP_TABLE, offs, i2 + 4, i1 + 7, row[i2 + 4:i2 + 12], out[-1])
         intermediate.append(out)
 
     pred = [[0] * 8 for _ in range(8)]
@@ -221,4 +236,6 @@ def block_warp(ref, plane, warp_params, shear, x, y, i8, j8, w, h, round1, used_
             for i3 in range(8):
                 s += coefficients[i3] * intermediate[i1 + i3 + 4][i2 + 4]
             pred[i1 + 4][i2 + 4] = round2(s, round1)
+            if trace is not None:
+                trace.vertical(WARP_TABLE, offs, i2 + 4, i1 + 4, i1 + 4, s, round1)
     return pred

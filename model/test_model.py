@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import filecmp
+import functools
 import os
 import random
 import subprocess
@@ -7,6 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import coef_cover
 import command as cmd
 import frames
 import tile_code
@@ -290,10 +292,15 @@ def literal_warp(ref, plane, params, shear, x, y, i8, j8):
     return pred
 
 
+@functools.lru_cache(maxsize=None)
+def seeded_frames():
+    return frames.make_frames(4)
+
+
 def test_filters_match_literal_loops():
     rng = random.Random(10)
     config = frames.layout()
-    memory = frames.build_memory(frames.make_frames(4)[:1], config, slots=[0])
+    memory = frames.build_memory(seeded_frames()[:1], config, slots=[0])
     for trial in range(40):
         plane = trial % 3
         ref = ReferencePlane(memory, config, 0, plane)
@@ -316,6 +323,75 @@ def test_filters_match_literal_loops():
                 break
         assert block_warp(ref, plane, params, shear, x, y, 1, 0, 8, 16, 11) == \
             literal_warp(ref, plane, params, shear, x, y, 1, 0), trial
+
+
+# COEFFICIENT COVERAGE
+def refiltered(unit, pair, difference):
+    """The output samples of a traced unit, filtered again with the pair's row changed."""
+    def taps(filter_name, table, index, column):
+        row = coef_cover.TABLE_ROWS[table][index]
+        lanes = pair[0]
+        if (lanes, (unit.column_offset + column) % lanes, filter_name, table, index) == pair:
+            return [c + d for c, d in zip(row, difference)]
+        return row
+
+    intermediate = {key: round2(sum(c * s for c, s in zip(taps("H", table, index, key[0]), samples)), 3)
+                    for key, (table, index, samples, _) in unit.horizontal.items()}
+    result = []
+    for table, index, column, _, first_row, _, round1 in unit.vertical:
+        coefficients = taps("V", table, index, column)
+        total = sum(c * intermediate[(column, first_row + t)] for t, c in enumerate(coefficients))
+        value = round2(total, round1)
+        result.append(value if unit.maximum is None else clip3(0, unit.maximum, value))
+    return result
+
+
+def test_coefficient_coverage():
+    """The counter of the coefs case puts block column c in lane c modulo LANES, and
+    its quick judgement of a wrong row agrees with filtering the blocks again."""
+    rng = random.Random(13)
+    config = frames.layout()
+    # 10-bit content under an 8-bit configuration, so that many samples clip
+    memory = frames.build_memory(seeded_frames()[4:5], config, slots=[0])
+    warp = Command(mode=MODE_WARP, log2w=4, log2h=3, x=96, y=64)
+    warp.warp_params = [-2 << 16, 3 << 16, 65536 + 3000, -2000, 1500, 65536 - 2500]
+    valid, warp.alpha, warp.beta, warp.gamma, warp.delta = setup_shear(warp.warp_params)
+    assert valid
+    commands = [Command(mode=MODE_SIMPLE, compound=1, log2w=3, log2h=3, filter_x=1, filter_y=2, x=40, y=24,
+                        mv0_row=5, mv0_col=-11, mv1_row=-3, mv1_col=6),
+                Command(mode=MODE_SIMPLE, plane=1, log2w=1, log2h=2, x=20, y=12, mv0_row=7, mv0_col=9),
+                warp]
+    trace = coef_cover.FilterTrace()
+    for command in commands:
+        coef_cover.trace_command(memory, config, command, trace)
+    reached = coef_cover.reached_pairs(trace)
+
+    # 8x8 smooth at H phase 10 in every lane, the 2-wide 4-tap EIGHTTAP in lanes 0 and 1
+    assert all((lanes, lane, "H", 1, 10) in reached for lanes in (4, 2) for lane in range(lanes))
+    assert {pair[1] for pair in reached if pair[0] == 4 and pair[2:] == ("H", 4, 9)} == {0, 1}
+    missing = coef_cover.missing_pairs(reached)
+    assert (4, 2, "H", 4, 9) in missing and (4, 1, "H", 4, 9) not in missing
+    assert coef_cover.parse_pair("2:V:warp:147") == (4, 2, "V", 6, 147)
+    assert all(coef_cover.parse_pair(coef_cover.pair_name(pair)) == pair for pair in reached)
+    for text in ("4:V:warp:1", "1:X:warp:1", "2/1:H:smooth:16", "1:H:wiener:0"):
+        try:
+            coef_cover.parse_pair(text)
+        except ValueError:
+            continue
+        raise AssertionError(text)
+
+    # every use of a pair hides the wrong row exactly when no output sample changes
+    verdicts = set()
+    for pair in rng.sample(sorted(reached), 40):
+        for difference, name in rng.sample(coef_cover.wrong_rows(pair[3], pair[4]), 12):
+            changes = [(difference, name)]
+            for use in reached[pair]:
+                changes = use.hiding(changes)
+            shown = any(refiltered(unit, pair, difference) != refiltered(unit, pair, (0,) * 8)
+                        for unit in trace.units)
+            assert shown == (not changes), (pair, name)
+            verdicts.add(shown)
+    assert verdicts == {True, False}
 
 
 # COMMANDS

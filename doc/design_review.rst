@@ -7,6 +7,7 @@ budgets, clocks and resets, and the design's own hazards. Each finding below
 was fixed in the plan before the RTL was written, and each names the test or
 run that covers it. Findings D1 to D5 come from a second reading of the plan.
 D5 was fixed after RTL freeze, and E1 in release 1.1, as a functional ECO.
+Findings V1 to V4 come from the review of the two-lane derivative's plan.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +154,47 @@ D5 was fixed after RTL freeze, and E1 in release 1.1, as a functional ECO.
        missing in bursts of 1, 2 and 3 beats, clean bursts after each,
        ``STATUS`` read before and after every fault, and a core reset in
        mid-burst. It fails on the 1.0 RTL.
+   * - V1
+     - A 16x16 block at 2 lanes sends row 0 as 8 beats, the second with
+       columns 2 and 3 in fields 2 and 3. A receiver that reads every beat
+       as four samples puts them at columns 6 and 7 and expects
+       ``pred_last`` on beat 64 instead of 128. Packing two lane cycles into
+       one beat would make the first pair wait until edge 18.
+     - medium
+     - The beat keeps the 4-lane field rule with ``pred_strb``, at most two
+       samples a cycle, and 17 edges on every sample. Reconstruction places
+       samples by field and strobe and counts samples, as it must for the
+       4-lane block's partial beats. Packing was not taken.
+     - Every bench run of the derivative's configuration checks the field,
+       strobe, data and ``pred_last`` of every beat against the 4-lane rule
+       under the RTL latency assertion; the integration notes' prediction
+       section.
+   * - V2
+     - A throughput goal of 1100 samples per kcycle lies below 8K30, which
+       needs 1,106 at 1.35 GHz. Counting compound second passes out would
+       need 1,212, above the 2-lane filter bound of 1,180.
+     - high
+     - The goal is 1,106 samples per kcycle, in the units of the 4-lane
+       goal (compound passes counted), derived in the plan.
+     - ``FIGURE samples_per_kcycle`` of ``test=workload`` at 2 lanes against
+       the derivative's locked goal.
+   * - V3
+     - With credits counted in samples, a 16x16 block with ``pred_ready``
+       low could issue 64 lane cycles of two samples into 32 buffer entries.
+     - none (not a fault of the design)
+     - The credits count beats, one for each read that completes a beat, so
+       the buffer fills at 2 lanes as it does at 4. The plan says so.
+     - ``test=holds`` at 2 lanes (long stretches of ``pred_ready`` low)
+       under the latency assertion.
+   * - V4
+     - The derivative's beat steering would have been written into the
+       frozen RTL behind the lane count, and the outline was fixed from the
+       1.1 RTL at 2 lanes before that steering existed.
+     - medium
+     - The derivative's RTL is the frozen RTL with the 1.1 patch and a
+       2-lane patch, applied to a copy, and the released files stay locked.
+       The outline stays as fixed, and the derivative's netlist must start
+       at 66% within half a percent on it.
+     - ``signoff lock`` on the released RTL; the 1.0 and 1.1 stage digests
+       in CI (``make rlast-digests``); ``make VARIANT=2l check-outline`` in
+       CI and in ``make signoff``.

@@ -6,6 +6,13 @@ block is one flat ASAP7 macro, ``bittern_mc``, 201.312 by 319.680 um with 16
 ``fakeram_256x128`` SRAMs inside. The ports, registers and formats are in the
 interface note.
 
+The 8K30 SoC takes the two-lane derivative, BITTERN-MC-2L, a macro of
+193.968 by 307.800 um with the same ports, pins, registers, clocks and
+budgets. Its views are named ``bittern_mc_2l.*`` and are built by
+``make VARIANT=2l handoff`` into ``build/flow_2l/handoff``, but the cell
+inside keeps the name ``bittern_mc``. An SoC library therefore holds one of
+the two products, never both.
+
 Hand-off views
 --------------
 
@@ -224,8 +231,17 @@ AXI
 Prediction and compound
 -----------------------
 
-* Reconstruction takes four 16-bit samples a beat. ``pred_strb`` marks the
-  fields that hold samples, and a beat never holds two rows.
+* Reconstruction takes up to four 16-bit samples a beat. ``pred_strb``
+  marks the fields that hold samples, and a beat never holds two rows.
+  Reconstruction must place each sample by its field and strobe and count
+  samples, not beats, since even the 4-lane block sends partial beats for
+  narrow blocks and OBMC groups.
+* BITTERN-MC-2L sends at most two samples a beat, in fields 0 and 1 or in
+  fields 2 and 3, with the field rule of the 4-lane block. A row of 16
+  samples takes 8 beats, ``pred_last`` and the OBMC group order follow the
+  same rules, and the latency is the same 17 cycles. A reconstruction that
+  places samples by field and strobe takes these beats unchanged, at half
+  the rate.
 * For a compound block, the samples of reference 0 and reference 1 of each
   strip arrive one after the other, strip by strip. Reconstruction combines
   them, after taking off the offset of ``3 << (BitDepth + 3)`` that each

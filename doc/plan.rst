@@ -585,3 +585,66 @@ every cell of 1.0 locked, routes incrementally and mends timing and hold with
 only new cells sized. Its own configuration,
 ``signoff/bittern_mc_rlast.toml``, holds the result to the 1.0 database's
 ports, pins, outline, placement and clock tree.
+
+Derivative: BITTERN-MC-2L
+-------------------------
+
+The 8K30 SoC takes a smaller block with two filter lanes. It has the
+function of release 1.1, the ``axi_rlast`` check included, and the same
+ports, registers, clocks, modes, port budgets, pin edges, layers, Vt rule,
+IR limit and 16 SRAMs, in an outline of its own. Its configuration is
+``signoff/bittern_mc_2l.toml`` with the limits in
+``signoff/bittern_mc_2l.limits.toml``.
+
+Release 1.1 is an ECO on the 1.0 database, so the released RTL stays locked.
+The derivative's RTL is that RTL with the 1.1 patch and then the 2-lane patch
+``variants/2l/rtl.patch``, applied in that order to a copy under
+``build/flow_2l/src``. The same testbench and layout scripts build both
+products. ``make VARIANT=2l TARGET`` reads the derivative's settings from
+``variants/2l/variant.mk`` (build folder, design file, patches, outline and
+view names) and builds in ``build/flow_2l``.
+
+Throughput
+~~~~~~~~~~
+
+An 8K 4:2:0 frame holds 7680 x 4320 luma and two 3840 x 2160 chroma planes,
+49,766,400 samples. At 30 frames a second that is 1,493 million samples a
+second, or 1,106 per kcycle at 1.35 GHz. We count samples as the 4-lane goal
+does, where 2,200 per kcycle stands for 8K60 (2,212 raw) with compound passes
+counted, so the goal at 2 lanes is 1,106. The filter bound at 2 lanes is 1.18
+samples per cycle (the table above), which leaves 6% for bubbles from window
+changes, fill waits and arbitration, about as much as the 4-lane block has.
+The fill bound does not change with the lane count (2.57 samples per cycle),
+so at 2 lanes almost every block type is filter-bound.
+
+Prediction port and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The beat keeps the 4-lane field rule. A lane cycle produces two adjacent
+columns, so each beat carries one lane cycle's samples in fields 0 and 1 or
+in fields 2 and 3, and a row of 16 samples takes 8 beats. The patch carries
+the field half of each read down the pipeline with the beat and steers the
+two lanes' samples and strobes into those fields at the output register.
+No sample waits for a partner, so every sample keeps its 17 edges of latency.
+Output credits count beats, one for each read that completes a beat, so a
+stalled port fills the 32-beat buffer exactly as at 4 lanes.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+Trial synthesis of the 1.1 RTL at 2 lanes with the released synthesis script
+at 8 threads gave 85,449 cells, 24,926 flops and 255 clock gates, 15,500.1
+um2 with scan flops (run r10). The outline was fixed from it at 66% starting
+utilization and 1.6:1: core 189.648 x 303.480 um, die 193.968 x 307.800 um
+(59,703 um2), 2.16 um inside the die.
+
+Floorplan
+~~~~~~~~~
+
+The topology is that of the 4-lane block, and the scripts take their sizes
+from the outline. Four face-to-face pairs take 4 x (2 x 16.72 + 10) = 173.8
+um of the 189.6 um core width, which leaves 4 um between pairs. The two
+tiers of 84 um leave a logic band of 135.5 um. The two lanes take half the
+lane area of the 4-lane block and are placed in the east of the band next to
+the prediction pins, and the alignment stage near the band's centre between
+the four row-select groups. Scan keeps its 17 chains, which are shorter.

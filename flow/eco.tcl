@@ -20,6 +20,39 @@ proc summary {label} {
 # 10 ps margin back, on the AXI read data into the beat buffer.
 set hold_floor 5.0
 lassign [summary before] setup hold electrical
+
+# HOLD CELLS AT THE SRAM INPUTS
+# The repair after placement pads SRAM inputs against ideal clocks, which
+# the SRAM branch of the tree makes needless. Where an input has more than
+# one hold cell and keeps 20 ps above the floor for each cell taken out,
+# all but the one next to the SRAM come out.
+set block [ord::get_db_block]
+proc input_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+set surplus {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} continue
+    set chain {}
+    set net [$iterm getNet]
+    while {1} {
+      set driver [input_driver $net]
+      if {$driver eq "NULL" || ![string match hold* [[$driver getInst] getName]]} break
+      lappend chain [[$driver getInst] getName]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {[llength $chain] < 2} continue
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
+    if {$slack > $hold_floor + 20.0 * ([llength $chain] - 1)} {
+      lappend surplus {*}[lrange $chain 1 end]
+    }
+  }
+}
 report_checks -path_delay max -scene slow -group_path_count 10 > $out/setup_before.txt
 report_checks -path_delay min -scene fast -group_path_count 10 > $out/hold_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_before.txt
@@ -28,7 +61,7 @@ puts $report "before_setup_wns_ps [format %.1f $setup]"
 puts $report "before_hold_wns_ps [format %.1f $hold]"
 puts $report "before_electrical $electrical"
 
-if {$setup >= 0 && $hold >= $hold_floor && $electrical == 0} {
+if {$setup >= 0 && $hold >= $hold_floor && $electrical == 0 && [llength $surplus] == 0} {
   puts $report "changed 0"
   close $report
   puts "eco: nothing to mend"
@@ -42,6 +75,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_opt_config {*}$::env(REPAIR_CONFIG)
 remove_fillers
 global_route -start_incremental
+if {[llength $surplus]} {
+  remove_buffers {*}$surplus
+  puts $report "sram_hold_cells_removed [llength $surplus]"
+  puts "eco: [llength $surplus] surplus hold cells at SRAM inputs taken out"
+}
 if {$electrical} {
   repair_design
 }
@@ -54,7 +92,6 @@ if {$setup < 0} {
 # port buffer, shared by all its loads. The repair pads every load instead:
 # it put 563 cells on the 13 endpoints below 5 ps, on AXI read data, each
 # bit of which feeds 15 beat buffer entries.
-set block [ord::get_db_block]
 set padded {}
 foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_floor -group_path_count 10000 -endpoint_path_count 1] {
   set start [get_full_name [get_property $path_end startpoint]]
@@ -69,6 +106,15 @@ foreach port $padded {
 }
 puts "eco: [llength $padded] input ports padded"
 
+# The D nets that the earlier repairs kept (HOLD_KEEP_D_NETS) are released,
+# so that the hold misses of registers with setup to spare are mended there.
+if {[info exists ::env(HOLD_KEEP_D_NETS)]} {
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || ![string match $::env(HOLD_KEEP_D_NETS) [$inst getName]]} continue
+    set net [[$inst findITerm D] getNet]
+    if {$net ne "NULL"} { $net setDoNotTouch 0 }
+  }
+}
 if {[worst_slack -min -scene fast] < $hold_floor} {
   repair_timing -hold -hold_margin $hold_floor
 }

@@ -21,3 +21,10 @@ VARIANT_TB_PATCHES := eco/rlast/tb.patch
 export CORE_AREA = 2.160 2.160 191.808 305.640
 export DIE_AREA = 0 0 193.968 307.800
 export MACRO_CHANNEL = 10
+
+# CLOCK TREE AND REPAIR
+# The shorter register tree, and the balance of the lanes' stage slacks at
+# two lanes, see flow/cts_repair.tcl and flow/grt_setup.tcl.
+export REGISTER_TREE_DELAYS = 5
+export LANE_SKEW_BUFFERS = 2
+export HOLD_KEEP_D_NETS = g_lane*.u_lane.h_s07*

@@ -373,6 +373,39 @@ at most 64x64):
 ``pred_last`` is high on the last beat of each command. ``pred_valid`` stays
 high until ``pred_ready`` takes the beat.
 
+Two lanes
+~~~~~~~~~
+
+The derivative with ``LANES`` = 2 keeps the ports and the field rule above.
+A beat carries the two samples of one lane cycle, which are adjacent columns
+of one row, so it holds fields 0 and 1 or fields 2 and 3 and never all four.
+The port carries at most two samples a cycle, and a row of 16 samples takes
+8 beats instead of 4. Reconstruction must place every sample by its field
+and ``pred_strb`` and count samples, not beats, as it already must for the
+partial beats of the 4-lane block.
+
+The order of the beats is that of the 4-lane block with each of its beats
+split into two: the part in fields 0 and 1 comes first, then the part in
+fields 2 and 3, and a part without a sample is not sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat at 4 lanes (``pred_strb``)
+     - beats at 2 lanes, in order
+   * - 1111
+     - 0011, then 1100
+   * - 0011 (a block 2 samples wide, part of an OBMC group)
+     - 0011
+   * - 1100 (part of an OBMC group)
+     - 1100
+
+``pred_last`` is high on the last beat of each command, which is the part in
+fields 2 and 3 of the last 4-lane beat when that part holds samples. The
+OBMC groups keep their order, and a beat that holds no sample of its group
+is skipped. Every sample keeps the latency below, because no sample waits
+for a partner.
+
 Latency
 ~~~~~~~
 

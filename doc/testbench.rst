@@ -50,7 +50,7 @@ Structure
        design, and check the targets of the cover op at the end
    * - watchdog
      - ``clk``
-     - ends a run after 1,000,000 cycles
+     - ends a run after 1,000,000 cycles (at 4 lanes, see Lane count)
 
 The bench drives every input at the falling edge of its clock and samples
 every output at a sample point 50 ps (``pclk``: 100 ps) before the rising
@@ -135,7 +135,8 @@ Prediction port:
 
 * Each accepted beat is compared with the next expected beat: ``pred_strb``
   exactly, ``pred_data`` in the fields that ``pred_strb`` marks, and zero in
-  the fields that it does not mark.
+  the fields that it does not mark. With fewer than 4 lanes the expected
+  beat is the next part of a beat of the case (see Lane count).
 * ``pred_last`` must come exactly on the last beat of each command. The
   message gives the beat count against the expected count.
 * ``pred_valid`` must stay high, with ``pred_data``, ``pred_strb`` and
@@ -191,13 +192,14 @@ APB:
 * ``apb_pready`` must be high in the first access cycle. Within eight
   ``pclk`` cycles of a ``presetn`` release, wait states are allowed while
   the register file leaves reset, up to 16 cycles.
-* A poll must match within 10,000 ``pclk`` cycles.
+* A poll must match within 10,000 ``pclk`` cycles (at 4 lanes).
 
 Run limits and coverage targets:
 
 * When the case ends with a limits op, the last expected beat must arrive
-  by its cycle, and the accepted AXI bursts must total no more than its
-  beats. Both are checked after the quiet spell at the end of the run.
+  by its cycle (given for 4 lanes), and the accepted AXI bursts must total
+  no more than its beats. Both are checked after the quiet spell at the end
+  of the run.
 * When the case has a cover op, the peak of live footprints and the cycles
   with ``rd_hold`` high must reach its targets. The probe module checks them
   (see Coverage probes), so only ``make sim`` does.
@@ -210,11 +212,198 @@ Progress:
   finish within its timeout (200,000 cycles by default), and all expected
   beats must arrive within 200,000 cycles of the END op.
 * The watchdog ends a run that exceeds 1,000,000 cycles.
+* These counts hold at 4 lanes. With fewer lanes they are multiplied by
+  4 / ``LANES`` (see Lane count).
 * A case that cannot be read, a stimulus without END, an unknown op or
   nonzero reserved bits in ``expect.hex`` fail the run too.
 
 The bench does not check the 17-cycle latency, which an assertion in the
 RTL checks for every sample.
+
+Lane count
+----------
+
+The same bench serves the 4-lane block and the 2-lane derivative. It takes
+``LANES`` from the design's package (``bmc_pkg::LANES``), which every build
+of the bench compiles. Our builds and sign-off's compile the RTL, and
+sign-off compiles the RTL beside a netlist for its packages. The cases are
+written by the reference model for 4 lanes, so the bench works out from
+them what the port must show at the design's lane count, as the two-lane
+part of the interface note gives it.
+
+A beat at the port carries one lane cycle. At 2 lanes the bench therefore
+takes each beat of ``expect.hex`` as two parts, fields 1:0 and then fields
+3:2, and expects only the parts that hold a sample. A full beat of the case
+becomes two beats at the port, and a beat with ``pred_strb`` 0011 or 1100
+(a block 2 samples wide, or part of an OBMC group) stays one. Each part is
+checked as a whole beat is at 4 lanes, with the strobes of the part as the
+expected ``pred_strb`` and zero expected in the other two fields.
+``pred_last`` is expected on the last part of the last beat of a command.
+Messages give the beat number of the case and the fields of the part, for
+example ``command 0 beat 1 of 32, fields 3:2: pred_strb 0011, expected
+1100``. A beat of a case without any strobe would be expected as one empty
+beat, as at 4 lanes. No case has one. A lane count that does not divide 4
+has no such split, and the run stops at time zero with ``no beat split for
+3 lanes``.
+
+The other lane-dependent parts:
+
+* The beats of a stall op are beats of the case. When ``pred_ready`` rises
+  after the stall, the bench turns them into the beats at the port of as
+  many beats of the case, starting from the one at the port. The 8 beats of
+  the two stalls of the ``ring`` case become 16 at 2 lanes.
+* Beats dropped by a reset are counted at the port.
+* The samples of the throughput figure are counted from ``pred_strb``, so
+  the figure has the same units at both lane counts. The goal is at least
+  2200 at 4 lanes and at least 1106 at 2 lanes, and sign-off judges it.
+* The AXI read-beat limits of the cases and the coverage targets of the
+  cover ops stay as they are. The fetches do not depend on the lane count,
+  and every run with a read-beat limit requested the same AXI beats at 2
+  lanes as at 4.
+
+Every timeout and limit that waits on the filter pipeline is set for 4 lanes
+and multiplied by 4 / ``LANES``. An H pass over a window ``W`` wide costs
+``ceil(W / LANES) (H + 7)`` cycles, which at 2 lanes is exactly twice the
+4-lane cost for every width from 4 up and the same for width 2. The fill,
+the AXI reads and the register file do not depend on the lane count, so a
+run at 2 lanes takes at most about twice the cycles. Only the cycle limit
+of the ``workload`` case is a measured figure (the last beat at cycle 35071
+at 4 lanes, plus 5%). Its 2-lane limit is derived in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - 4 lanes
+     - 2 lanes
+   * - watchdog
+     - 1,000,000 cycles
+     - 2,000,000 cycles
+   * - command beat accepted, drain, expected beats after the END op
+     - 200,000 cycles
+     - 400,000 cycles
+   * - beat at the port with commands behind it, for a reset between edges
+     - 20,000 cycles
+     - 40,000 cycles
+   * - poll (some ``STATUS`` bits wait on earlier commands)
+     - 10,000 ``pclk`` cycles
+     - 20,000 ``pclk`` cycles
+   * - last beat of the ``workload`` case
+     - cycle 36,824
+     - cycle 73,648
+
+Results at 2 lanes
+~~~~~~~~~~~~~~~~~~
+
+We ran the 1.1 set (``rlast`` and the twelve runs of ``make sim``) on the
+1.1 RTL with the 2-lane patch applied to a copy, built as ``make sim``
+builds it, with the RTL's latency assertion. Every run passed. The
+``workload`` run printed ``FIGURE samples_per_kcycle 1240`` against the
+goal of 1106, and its last beat came at cycle 64963 of the 73648 allowed.
+At 4 lanes the figure is 2331 and the last beat comes at cycle 35071 of
+36824.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles, 4 lanes
+     - cycles, 2 lanes
+     - ``rd_hold`` cycles, 2 lanes
+     - live footprints peak, 2 lanes
+     - time, 2 lanes
+   * - basic
+     - 32534
+     - 53857
+     - 70
+     - 16
+     - 2.3 s
+   * - workload
+     - 35571
+     - 65463
+     - 233
+     - 15
+     - 3.0 s
+   * - warp
+     - 37231
+     - 50375
+     - 23
+     - 4
+     - 2.5 s
+   * - obmc
+     - 56003
+     - 93574
+     - 119
+     - 12
+     - 3.5 s
+   * - edges
+     - 36408
+     - 61630
+     - 147
+     - 16
+     - 2.1 s
+   * - ring
+     - 43425
+     - 78148
+     - 91
+     - 16
+     - 3.6 s
+   * - errors
+     - 22602
+     - 23236
+     - 6
+     - 6
+     - 1.2 s
+   * - config
+     - 20551
+     - 27163
+     - 15
+     - 8
+     - 1.1 s
+   * - resets
+     - 83884
+     - 79997
+     - 37
+     - 11
+     - 2.7 s
+   * - random
+     - 44748
+     - 52534
+     - 72
+     - 14
+     - 2.6 s
+   * - footprints
+     - 18675
+     - 21684
+     - 5
+     - 16
+     - 1.2 s
+   * - holds
+     - 19700
+     - 27352
+     - 145
+     - 10
+     - 1.3 s
+   * - rlast
+     - 59889
+     - 65179
+     - 106
+     - 16
+     - 2.5 s
+
+No run takes more than 1.84 times its 4-lane cycles. The ``resets`` run
+takes fewer, because its core resets find more of the traffic still queued
+and drop it (11552 samples delivered against 12144). Its test-mode releases
+take 5 and 2 ``clk`` cycles and 4 and 1 ``pclk`` cycles, as at 4 lanes. On a
+shared machine the thirteen runs took 26.6 to 29.5 s together at 2 lanes and
+28.2 to 32.8 s at 4 lanes, and the twelve of the 1.1 sign-off set about 2 s
+less, under the 40 s that sign-off allows. A Verilator model of 2 lanes is
+smaller, which makes up for the extra cycles.
+
+``rd_hold`` fires more often at 2 lanes, because a 16-wide row takes 8 reads
+on one row bank, so a waiting fill reaches its 8 cycles inside the plane as
+well. The ``holds`` run has 145 cycles of it against its target of 20. The
+two stalls of the ``ring`` case kept the port busy for their 16 beats.
 
 Coverage probes
 ---------------
@@ -487,6 +676,8 @@ runs one. A run passes when the last line that the bench printed, not
 counting the ``probes:`` line, is ``BENCH PASS``, the ``probes:`` line is
 there, and no ``BENCH FAIL`` or ``%Error`` appears anywhere in the log. Logs
 are in ``build/tb/<run>.log``, or in the folder that ``SIM_DIR`` names.
+The 2-lane runs use the same targets, with ``SIM_RTL`` naming the files of
+the derivative's patched copy and ``SIM_DIR`` a folder of their own.
 The build is::
 
     verilator --binary --timing -j 4 --assert -Wno-fatal --timescale 1ns/1ps \
@@ -504,7 +695,8 @@ port returns the old word) and of the clock gate cell
 (``ICGx1_ASAP7_75t_L``). They are for our own runs only. Sign-off brings its
 own models.
 
-The bench uses no DPI, writes no files and overrides no parameters. It is
+The bench uses no DPI, writes no files and overrides no parameters. It
+reads the lane count from the design's package (see Lane count). It is
 clean under Verilator's ``-Wall`` apart from two rules that the file waives
 with its reason (ZERODLY for the clock delays taken from a plusarg, and
 SYNCASYNCNET for the resets read at sample points). ``live_target`` and
@@ -615,6 +807,28 @@ the RTL or of a case in a scratch folder, with ``rtl/`` left as it is.
        footprints, likewise
      - ``live footprints peaked at 16, the case needs 17``
 
+The checks at 2 lanes were seen to fail on copies of the 1.1 RTL in a
+scratch folder. Every run of the 1.1 set fails on the first copy, on the
+second beat at the port, and the ``basic`` run on the other two. At 4 lanes
+the bench prints the same lines as before in every run, and sign-off's
+mutants of the 1.1 RTL are caught or survive as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy of the 1.1 RTL
+     - first failure reported
+   * - ``LANES`` set to 2 in ``bmc_pkg.sv`` and nothing else, so that every
+       lane cycle leaves in fields 1:0
+     - ``command 0 beat 1 of 32, fields 3:2: pred_strb 0011, expected 1100``
+       (``workload``)
+   * - the 2-lane patch, with the data of every beat steered to fields 1:0
+       and the strobes to their own fields
+     - ``command 0 beat 1, fields 3:2: field 0 is not marked but holds 0050``
+   * - the 2-lane patch, with ``pred_last`` dropped when the last part is
+       in fields 3:2
+     - ``command 0 did not end on its last beat (4, fields 3:2)``
+
 Known gaps
 ----------
 
@@ -641,6 +855,14 @@ Known gaps
 * The ``rlast`` run (release 1.1) bounds the time from a faulty beat to the
   ``AXI`` flag in ``STATUS`` by 32 ``pclk`` cycles, our own figure where the
   interface note says only a few cycles.
+* At 2 lanes the last beat of the ``workload`` case must come by twice its
+  4-lane limit. It came at cycle 64963, 12% inside the limit, where the
+  4-lane run is 5% inside its own, so a loss of throughput specific to 2
+  lanes is caught first by the goal of 1106 samples per kcycle at sign-off
+  (1240 measured).
+* The four-state reset check (see Reset X check) still expects the beats of
+  the 4-lane block. On the derivative's RTL it fails with ``wrong beat ...
+  beat 0: last 0 strb 0011``.
 * The ``rlast`` run has no error response in its traffic, so a check that
   skipped the beats of an error response would pass. Its traffic keeps at
   most six bursts outstanding, so a length store shallower than 16 but

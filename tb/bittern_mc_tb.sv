@@ -12,13 +12,29 @@
 
 module bittern_mc_tb;
 
+  // LANES
+  // The cases give their beats and limits for 4 lanes. A beat at the port holds
+  // one lane cycle, so with fewer lanes each beat of a case arrives split into
+  // its parts of LANES fields that hold samples, lowest fields first, and the
+  // filter takes 4 / LANES times the cycles.
+  localparam int unsigned LANES = bmc_pkg::LANES;
+  localparam int unsigned BEAT_PARTS = 4 / LANES;      // port beats to a full beat of a case
+  localparam int unsigned CYCLE_SCALE = 4 / LANES;     // on limits set for 4 lanes
+
+  initial begin
+    if (4 % LANES != 0) begin
+      $display("BENCH FAIL at cycle 0: no beat split for %0d lanes", LANES);
+      $fatal(1, "no beat split for %0d lanes", LANES);
+    end
+  end
+
   // RUN LIMITS
-  localparam int unsigned DEFAULT_MAX_CYCLES = 1_000_000;
-  localparam int unsigned DRAIN_TIMEOUT = 200_000;
-  localparam int unsigned END_TIMEOUT = 200_000;
+  localparam int unsigned DEFAULT_MAX_CYCLES = 1_000_000 * CYCLE_SCALE;
+  localparam int unsigned DRAIN_TIMEOUT = 200_000 * CYCLE_SCALE;
+  localparam int unsigned END_TIMEOUT = 200_000 * CYCLE_SCALE;
   localparam int unsigned END_QUIET_CYCLES = 500;
-  localparam int unsigned COMMAND_TIMEOUT = 200_000;
-  localparam int unsigned POLL_TIMEOUT = 10_000;       // pclk cycles
+  localparam int unsigned COMMAND_TIMEOUT = 200_000 * CYCLE_SCALE;
+  localparam int unsigned POLL_TIMEOUT = 10_000 * CYCLE_SCALE;  // pclk cycles
   localparam int unsigned APB_WAIT_LIMIT = 16;         // pclk cycles
   localparam int unsigned APB_RECOVERY = 8;            // pclk cycles after presetn rises
   localparam int unsigned ERROR_LIMIT = 10;
@@ -34,7 +50,7 @@ module bittern_mc_tb;
   localparam int unsigned PORT_HOLD_EDGES = 3;         // cmd_ready and pred_valid fall on the 3rd or 4th
   localparam int unsigned PORT_CLOSE_EDGES = 4;        // clk edge after rst_n falls
   localparam int unsigned PORT_OPEN_EDGES = 4;         // and rise no earlier than the 4th after it rises
-  localparam int unsigned TRAFFIC_TIMEOUT = 20_000;    // clk cycles a mid-traffic reset waits for its beat
+  localparam int unsigned TRAFFIC_TIMEOUT = 20_000 * CYCLE_SCALE;  // clk cycles a mid-traffic reset waits for its beat
   localparam int unsigned COMMANDS_BEHIND = 2;         // commands queued behind the beat at the port
 
   // AXI SLAVE
@@ -338,6 +354,7 @@ module bittern_mc_tb;
 
   // PREDICTION CHECKS
   int unsigned expect_next;
+  int unsigned expect_part;                            // first part of that beat still to come
   int unsigned beats_received;
   int unsigned samples_received;
   int unsigned beats_dropped;
@@ -351,40 +368,110 @@ module bittern_mc_tb;
     return int'(bits[0]) + int'(bits[1]) + int'(bits[2]) + int'(bits[3]);
   endfunction
 
+  // BEAT PARTS
+  // A beat of a case without any strobe stays one beat, as at 4 lanes.
+  function automatic logic [3:0] part_fields(input int unsigned part);
+    return 4'((1 << LANES) - 1) << (part * LANES);
+  endfunction
+
+  function automatic logic [63:0] field_bits(input logic [3:0] fields);
+    return {{16{fields[3]}}, {16{fields[2]}}, {16{fields[1]}}, {16{fields[0]}}};
+  endfunction
+
+  function automatic bit part_used(input logic [3:0] strb, input int unsigned part);
+    return (strb & part_fields(part)) != 4'b0000 || (strb == 4'b0000 && part == 0);
+  endfunction
+
+  function automatic int unsigned next_part(input logic [3:0] strb, input int unsigned from);
+    for (int unsigned part = from; part < BEAT_PARTS; part++) begin
+      if (part_used(strb, part)) begin
+        return part;
+      end
+    end
+    return BEAT_PARTS;
+  endfunction
+
+  function automatic int unsigned parts_left(input logic [3:0] strb, input int unsigned from);
+    int unsigned count;
+
+    count = 0;
+    for (int unsigned part = from; part < BEAT_PARTS; part++) begin
+      count = count + int'(part_used(strb, part));
+    end
+    return count;
+  endfunction
+
+  function automatic string fields_note(input int unsigned part);
+    if (BEAT_PARTS == 1) begin
+      return "";
+    end
+    return $sformatf(", fields %0d:%0d", part * LANES + LANES - 1, part * LANES);
+  endfunction
+
+  function automatic void take_part();
+    expect_part = next_part(expected[expect_next].strb, expect_part) + 1;
+    if (next_part(expected[expect_next].strb, expect_part) == BEAT_PARTS) begin
+      expect_next = expect_next + 1;
+      expect_part = 0;
+    end
+  endfunction
+
+  // A stall op gives its beats in those of the case. They are turned into beats
+  // at the port when the stall ends, from the one waiting there.
+  function automatic int unsigned port_beats(input int unsigned beats);
+    int unsigned count;
+
+    count = 0;
+    for (int unsigned k = 0; k < beats; k++) begin
+      if (expect_next + k < expected.size()) begin
+        count = count + parts_left(expected[expect_next + k].strb, k == 0 ? expect_part : 0);
+      end else begin
+        count = count + 1;
+      end
+    end
+    return count;
+  endfunction
+
   task automatic check_beat();
     int unsigned command;
+    int unsigned part;
     logic [3:0]  strb;
     logic [63:0] data;
+    logic        last;
     int unsigned position;
     int unsigned total;
+    string       fields;
 
     command = int'(expected[expect_next].command);
-    strb = expected[expect_next].strb;
-    data = expected[expect_next].data;
+    part = next_part(expected[expect_next].strb, expect_part);
+    strb = expected[expect_next].strb & part_fields(part);
+    data = expected[expect_next].data & field_bits(part_fields(part));
+    last = expected[expect_next].last && next_part(expected[expect_next].strb, part + 1) == BEAT_PARTS;
     position = expected_position[expect_next];
     total = command_beats[command];
+    fields = fields_note(part);
 
-    if (pred_last === 1'b1 && !expected[expect_next].last) begin
-      fail($sformatf("command %0d ended after %0d of %0d beats", command, position, total));
-    end else if (pred_last !== 1'b1 && expected[expect_next].last) begin
-      fail($sformatf("command %0d did not end on its last beat (%0d)", command, total));
+    if (pred_last === 1'b1 && !last) begin
+      fail($sformatf("command %0d ended after %0d of %0d beats%s", command, position, total, fields));
+    end else if (pred_last !== 1'b1 && last) begin
+      fail($sformatf("command %0d did not end on its last beat (%0d%s)", command, total, fields));
     end
 
     for (int j = 0; j < 4; j++) begin
       if (pred_strb[j] !== 1'b1 && pred_data[16*j +: 16] !== 16'h0000) begin
-        fail($sformatf("command %0d beat %0d: field %0d is not marked but holds %h",
-                       command, position, j, pred_data[16*j +: 16]));
+        fail($sformatf("command %0d beat %0d%s: field %0d is not marked but holds %h",
+                       command, position, fields, j, pred_data[16*j +: 16]));
       end
     end
 
     if (pred_strb !== strb) begin
-      fail($sformatf("command %0d beat %0d of %0d: pred_strb %b, expected %b",
-                     command, position, total, pred_strb, strb));
+      fail($sformatf("command %0d beat %0d of %0d%s: pred_strb %b, expected %b",
+                     command, position, total, fields, pred_strb, strb));
     end else begin
       for (int j = 0; j < 4; j++) begin
         if (strb[j] && pred_data[16*j +: 16] !== data[16*j +: 16]) begin
-          fail($sformatf("command %0d beat %0d of %0d: pred_data %h, expected %h (strb %b)",
-                         command, position, total, pred_data, data, strb));
+          fail($sformatf("command %0d beat %0d of %0d%s: pred_data %h, expected %h (strb %b)",
+                         command, position, total, fields, pred_data, data, strb));
           break;
         end
       end
@@ -401,8 +488,9 @@ module bittern_mc_tb;
     if (prediction_port_closed()) begin
       hold_pending = 1'b0;
       while (expect_next < expected.size() && int'(expected[expect_next].command) <= drop_through_command) begin
+        beats_dropped = beats_dropped + parts_left(expected[expect_next].strb, expect_part);
         expect_next = expect_next + 1;
-        beats_dropped = beats_dropped + 1;
+        expect_part = 0;
       end
     end else if (core_released) begin
       if ($isunknown(pred_valid)) begin
@@ -444,7 +532,7 @@ module bittern_mc_tb;
           fail($sformatf("beat of command %0d before the command was sent", expected[expect_next].command));
         end else if (pred_ready === 1'b1) begin
           check_beat();
-          expect_next = expect_next + 1;
+          take_part();
         end
         if (pred_ready === 1'b1) begin
           beats_received = beats_received + 1;
@@ -576,6 +664,9 @@ module bittern_mc_tb;
     if (cycle < stall_end) begin
       pred_ready = 1'b0;
     end else if (burst_left != 0) begin
+      if (!burst_ready) begin
+        burst_left = port_beats(burst_left);
+      end
       pred_ready = 1'b1;
       burst_ready = 1'b1;
     end else if (workload_run) begin
@@ -1221,6 +1312,7 @@ module bittern_mc_tb;
     at_clk_drive = 1'b0;
     at_pclk_drive = 1'b0;
     expect_next = 0;
+    expect_part = 0;
     beats_received = 0;
     samples_received = 0;
     beats_dropped = 0;
@@ -1357,7 +1449,7 @@ module bittern_mc_tb;
           burst_ready = 1'b0;
         end
         OP_LIMITS: begin
-          cycle_limit = int'(ops[i][287:256]);
+          cycle_limit = int'(ops[i][287:256]) * CYCLE_SCALE;
           read_beat_limit = int'(ops[i][31:0]);
         end
         OP_READ_STALL: begin

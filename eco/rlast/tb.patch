@@ -1,6 +1,6 @@
 --- a/tb/bittern_mc_tb.sv
 +++ b/tb/bittern_mc_tb.sv
-@@ -40,6 +40,17 @@
+@@ -56,6 +56,17 @@
    // AXI SLAVE
    localparam int unsigned WORKLOAD_AXI_LATENCY = 16;
  
@@ -18,7 +18,7 @@
    // STIMULUS OPS
    localparam logic [7:0] OP_COMMAND = 8'h01;
    localparam logic [7:0] OP_APB_WRITE = 8'h02;
-@@ -190,8 +201,10 @@
+@@ -206,8 +217,10 @@
  
    // RUN STATE
    string       test_name;
@@ -29,7 +29,7 @@
    int unsigned max_cycles;
    int unsigned error_count;
    bit          outputs_judged;                         // the initial reset has acted on clk
-@@ -227,6 +240,7 @@
+@@ -243,6 +256,7 @@
    beat_t        expected[$];
    int unsigned  expected_position[$];                  // beat number within its command, from 1
    int unsigned  command_beats[int unsigned];           // expected beats of each command
@@ -37,7 +37,7 @@
    logic [257:0] memory[logic [39:0]];                  // response code and data of each AXI beat
  
    function automatic bit load_words(input string path);
-@@ -276,7 +290,7 @@
+@@ -292,7 +306,7 @@
      beat_t       beat;
      int unsigned position;
  
@@ -46,7 +46,7 @@
  
      memory_lines = 0;
      if (load_words("tests/cases/frames/mem.hex")) begin
-@@ -322,8 +336,9 @@
+@@ -338,8 +352,9 @@
        command_beats[int'(beat.command)] = position;
      end
  
@@ -57,7 +57,7 @@
    endtask
  
    // COMMAND PROGRESS
-@@ -600,6 +615,9 @@
+@@ -691,6 +706,9 @@
      logic [39:0] address;
      logic [7:0]  length;
      logic [31:0] due;                                  // first cycle its data may return
@@ -67,7 +67,7 @@
    } burst_t;
  
    burst_t       bursts[$];
-@@ -627,6 +645,130 @@
+@@ -718,6 +736,130 @@
    assign axi_arready = slave_arready & (rst_n === 1'b1);
    assign axi_rvalid = slave_rvalid & (rst_n === 1'b1);
  
@@ -198,7 +198,7 @@
    function automatic void choose_axi_profile();
      int unsigned pick;
  
-@@ -654,11 +796,22 @@
+@@ -745,11 +887,22 @@
      end
      burst.address = axi_araddr;
      burst.length = axi_arlen;
@@ -221,7 +221,7 @@
      bursts.push_back(burst);
      bursts_accepted = bursts_accepted + 1;
      beats_requested = beats_requested + int'(axi_arlen) + 1;
-@@ -681,6 +834,9 @@
+@@ -772,6 +925,9 @@
      next_rresp = entry[257:256];
      next_rdata = entry[255:0];
      next_rlast = burst_beat == int'(bursts[0].length);
@@ -231,7 +231,7 @@
    endtask
  
    always begin
-@@ -688,6 +844,12 @@
+@@ -779,6 +935,12 @@
      if (rst_n !== 1'b1) begin
        bursts.delete();
        burst_beat = 0;
@@ -244,7 +244,7 @@
        ar_waiting = 1'b0;
        next_arready = 1'b0;
        next_rvalid = 1'b0;
-@@ -719,14 +881,20 @@
+@@ -810,14 +972,20 @@
        if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
          next_rvalid = 1'b0;
          if (burst_beat == int'(bursts[0].length)) begin
@@ -266,7 +266,7 @@
              && (workload_run || $urandom_range(99) >= rgap_percent)) begin
            choose_read_beat();
          end else begin
-@@ -748,6 +916,9 @@
+@@ -839,6 +1007,9 @@
          next_arready = $urandom_range(99) < arready_percent;
        end
      end
@@ -276,7 +276,7 @@
  
      @(negedge clk);
      slave_arready = next_arready;
-@@ -760,14 +931,15 @@
+@@ -851,14 +1022,15 @@
    // APB MASTER
    logic [31:0] apb_read_data;                          // last completed access
    logic        apb_error;
@@ -296,7 +296,7 @@
      recovering = pclk_cycle - apb_release_pclk <= APB_RECOVERY;
      apb_psel = 1'b1;
      apb_penable = 1'b0;
-@@ -789,12 +961,28 @@
+@@ -880,12 +1052,28 @@
      end else if (waits != 0 && !recovering) begin
        fail($sformatf("APB access to %h took %0d wait states", address, waits));
      end
@@ -327,7 +327,7 @@
      at_pclk_drive = 1'b1;
      at_clk_drive = 1'b0;
    endtask
-@@ -835,6 +1023,90 @@
+@@ -926,6 +1114,90 @@
      end
    endtask
  
@@ -418,7 +418,7 @@
    // COMMAND PORT
    task automatic send_command_beat(input int index, input int unsigned idle, input logic last,
                                     input logic [255:0] data);
-@@ -1181,6 +1453,7 @@
+@@ -1272,6 +1544,7 @@
    int unsigned cycle_limit;                            // 0 when the case sets none
    int unsigned read_beat_limit;
    int unsigned finish_cycle;                           // the last expected beat has arrived
@@ -426,7 +426,7 @@
  
    // COVERAGE TARGETS
    // The probes that count against these targets read signals inside the
-@@ -1200,10 +1473,157 @@
+@@ -1291,10 +1564,157 @@
    int unsigned figure_cycles;
    int unsigned figure_samples;
  
@@ -475,7 +475,7 @@
 +        burst_ready = 1'b0;
 +      end
 +      OP_LIMITS: begin
-+        cycle_limit = int'(ops[i][287:256]);
++        cycle_limit = int'(ops[i][287:256]) * CYCLE_SCALE;
 +        read_beat_limit = int'(ops[i][31:0]);
 +      end
 +      OP_READ_STALL: begin
@@ -584,7 +584,7 @@
  
      error_count = 0;
      outputs_judged = 1'b0;
-@@ -1238,6 +1658,7 @@
+@@ -1330,6 +1750,7 @@
      cycle_limit = 0;
      read_beat_limit = 0;
      finish_cycle = 0;
@@ -592,7 +592,7 @@
      max_outstanding = 0;
      ar_waiting = 1'b0;
      ar_held = '0;
-@@ -1260,6 +1681,22 @@
+@@ -1352,6 +1773,22 @@
      report_rise = 1'b0;
      ready_fall_edge = 0;
      valid_fall_edge = 0;
@@ -615,7 +615,7 @@
  
      // resets asserted from time zero
      set_rst_n(1'b0);
-@@ -1294,7 +1731,12 @@
+@@ -1386,7 +1823,12 @@
      void'($value$plusargs("max_cycles=%d", max_cycles));
      workload_run = test_name == "workload";
      ring_run = test_name == "ring";
@@ -628,7 +628,7 @@
  
      load_case();
  
-@@ -1314,62 +1756,11 @@
+@@ -1406,62 +1848,11 @@
      core_released = 1'b1;
      release_resets(1'b1, ops.size() != 0 && is_apb_op(ops[0][319:312]));
  
@@ -675,7 +675,7 @@
 -          burst_ready = 1'b0;
 -        end
 -        OP_LIMITS: begin
--          cycle_limit = int'(ops[i][287:256]);
+-          cycle_limit = int'(ops[i][287:256]) * CYCLE_SCALE;
 -          read_beat_limit = int'(ops[i][31:0]);
 -        end
 -        OP_READ_STALL: begin
@@ -695,7 +695,7 @@
      end
  
      // every expected beat, then a quiet spell
-@@ -1397,11 +1788,12 @@
+@@ -1489,11 +1880,12 @@
      end
  
      // limits
@@ -710,7 +710,7 @@
      end
  
      // resets between edges
-@@ -1409,13 +1801,19 @@
+@@ -1501,13 +1893,19 @@
        fail($sformatf("cmd_ready was low at every one of the %0d resets between edges", mid_resets));
      end
  

@@ -387,7 +387,7 @@ signoff-product: $(LAYOUT_DEF)
 	$(MAKE) xcheck XCHECK_RTL="$(SIGNOFF_RTL)" XCHECK_DIR=$(BUILD)/xcheck || failed="$$failed xcheck"; \
 	for step in xcheck-netlist scan-sim; do \
 	  echo "signoff: $(VIEW): $$step"; \
-	  $(MAKE) $$step NETLIST=$(LAYOUT_DIR)/bittern_mc.v XCHECK_DIR=$(BUILD)/xcheck SCAN_DIR=$(BUILD)/scan \
+	  $(MAKE) $$step NETLIST=$(LAYOUT_DIR)/bittern_mc.v XCHECK_RTL="$(SIGNOFF_RTL)" XCHECK_DIR=$(BUILD)/xcheck SCAN_DIR=$(BUILD)/scan \
 	    || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: $(VIEW): FAILED:$$failed"; exit 1; fi; \

@@ -27,7 +27,8 @@ module bittern_mc_xcheck_tb;
 
   // RUN LENGTHS
   localparam int unsigned IDLE_CLK = 300;
-  localparam int unsigned BEAT_TIMEOUT = 20_000;
+  localparam int unsigned LANES = bmc_pkg::LANES;
+  localparam int unsigned BEAT_TIMEOUT = 20_000 * 4 / LANES;
   localparam int unsigned AXI_LATENCY = 8;
   localparam int unsigned POLL_LIMIT = 2_000;          // pclk cycles
   localparam int unsigned APB_WAIT_LIMIT = 16;
@@ -375,21 +376,45 @@ module bittern_mc_xcheck_tb;
   end
 
   // PREDICTION SINK
+  // The case holds 4-lane beats. At two lanes each arrives as its non-empty
+  // halves, fields 1:0 first, and pred_last comes with the last of them.
   int unsigned beats_expected;
   int unsigned beats_received;
+  logic        high_part;                                // the next half is fields 3:2
+
+  function automatic logic [3:0] part_strobe(input logic [3:0] strobe, input logic high);
+    if (LANES == 4) begin
+      return strobe;
+    end
+    return high ? (strobe & 4'b1100) : (strobe & 4'b0011);
+  endfunction
 
   always @(clk_sample) begin
+    logic [68:0] beat;
+    logic        high;
+    logic [3:0]  strobe;
+    logic        final_part;
     if (rst_n === 1'b1 && pred_valid === 1'b1 && pred_ready === 1'b1) begin
       if (beats_received >= beats_expected) begin
         fail("extra beat", $sformatf("beat %0d of %0d", beats_received + 1, beats_expected));
-      end else if ({pred_last, pred_strb} !== expected[beats_received][68:64]
-                   || (pred_data & {{16{pred_strb[3]}}, {16{pred_strb[2]}}, {16{pred_strb[1]}}, {16{pred_strb[0]}}})
-                      !== (expected[beats_received][63:0] & {{16{pred_strb[3]}}, {16{pred_strb[2]}},
-                                                             {16{pred_strb[1]}}, {16{pred_strb[0]}}})) begin
-        fail("wrong beat", $sformatf("beat %0d: last %b strb %b data %h, expected %h", beats_received,
-                                     pred_last, pred_strb, pred_data, expected[beats_received][68:0]));
+      end else begin
+        beat = expected[beats_received][68:0];
+        high = high_part || (LANES == 2 && beat[65:64] == 2'b00);
+        strobe = part_strobe(beat[67:64], high);
+        final_part = LANES == 4 || high || beat[67:66] == 2'b00;
+        if ({pred_last, pred_strb} !== {beat[68] && final_part, strobe}
+            || (pred_data & {{16{pred_strb[3]}}, {16{pred_strb[2]}}, {16{pred_strb[1]}}, {16{pred_strb[0]}}})
+               !== (beat[63:0] & {{16{strobe[3]}}, {16{strobe[2]}}, {16{strobe[1]}}, {16{strobe[0]}}})) begin
+          fail("wrong beat", $sformatf("beat %0d: last %b strb %b data %h, expected %h", beats_received,
+                                       pred_last, pred_strb, pred_data, beat));
+        end
+        if (final_part) begin
+          beats_received = beats_received + 1;
+          high_part = 1'b0;
+        end else begin
+          high_part = 1'b1;
+        end
       end
-      beats_received = beats_received + 1;
     end
   end
 
@@ -517,6 +542,7 @@ module bittern_mc_xcheck_tb;
     apb_release_cycle = 0;
     beats_expected = 0;
     beats_received = 0;
+    high_part = 1'b0;
     burst_beat = 0;
 
     // inputs idle, both resets asserted from time zero

@@ -36,6 +36,7 @@ xcheck:
 # kit.
 XCHECK_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
+# The design's package goes first, since the bench takes the lane count from it.
 xcheck-netlist:
 	@test -f "$(NETLIST)" || { echo "xcheck: no netlist at $(NETLIST)"; exit 1; }
 	rm -rf $(XCHECK_DIR)/netlist
@@ -45,7 +46,7 @@ xcheck-netlist:
 	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(XCHECK_DIR)/netlist/cells/$${vt}_$$(basename $$model); \
 	  done; \
 	done
-	printf '%s\n' $(NETLIST) $(XCHECK_DIR)/netlist/cells/*.v tb/models/fakeram_256x128.sv $(XCHECK_BENCH) \
+	printf '%s\n' $(firstword $(XCHECK_RTL)) $(NETLIST) $(XCHECK_DIR)/netlist/cells/*.v tb/models/fakeram_256x128.sv $(XCHECK_BENCH) \
 	  > $(XCHECK_DIR)/netlist/files.f
 	@$(call XCHECK_RUN,$(XCHECK_DIR)/netlist/files.f,$(XCHECK_DIR)/netlist/xcheck.log,-nospecify); \
 	  [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/netlist/xcheck.log

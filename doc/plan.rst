@@ -645,6 +645,16 @@ The topology is that of the 4-lane block, and the scripts take their sizes
 from the outline. Four face-to-face pairs take 4 x (2 x 16.72 + 10) = 173.8
 um of the 189.6 um core width, which leaves 4 um between pairs. The two
 tiers of 84 um leave a logic band of 135.5 um. The two lanes take half the
-lane area of the 4-lane block and are placed in the east of the band next to
-the prediction pins, and the alignment stage near the band's centre between
-the four row-select groups. Scan keeps its 17 chains, which are shorter.
+lane area of the 4-lane block. The plan puts them in the east of the band
+next to the prediction pins, with the alignment stage at the band's centre
+between the four row-select groups. No region constraint holds them there,
+as none holds the 4-lane block's units: the timing-driven placer puts lane
+0, the OBMC blender and the output buffer in the east and lane 1 and the
+alignment stage in the middle of the band (run r10). Scan keeps its 17
+chains, which are shorter.
+
+The clock tree, the repairs and the ECO round take three settings of their
+own at two lanes, all in ``variants/2l/variant.mk``: five delay buffers ahead
+of the register tree instead of four, two skew buffers instead of one for the
+lane groups that borrow time, and D nets of the s07 registers kept out of
+hold repair until the ECO round. Run r10 gives the reasons.

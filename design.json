@@ -66,12 +66,12 @@
       "+test=obmc",
       "+test=edges",
       "+test=ring",
-      "+test=errors",
-      "+test=config",
+      "+test=errors +then=config",
       "+test=resets +verilator+rand+reset+2 +seed=5",
       "+test=random +seed=11",
       "+test=footprints",
-      "+test=holds"
+      "+test=holds",
+      "+test=coefs"
     ]
   },
   "spec": "doc/plan.rst",

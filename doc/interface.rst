@@ -138,13 +138,10 @@ file only. Both are asserted asynchronously and released through a
 three-stage synchronizer in their own domain.
 
 * While the core's synchronized reset is asserted, ``cmd_ready`` and
-  ``pred_valid`` are low. They change only on rising ``clk`` edges, also when
-  ``rst_n`` falls or rises between edges. They fall on the third or fourth
-  ``clk`` edge after ``rst_n`` falls, and rise no earlier than the fourth
-  ``clk`` edge after ``rst_n`` rises. A command beat or a prediction beat
-  that meets ready and valid on an edge before the port closes is
-  transferred as usual. With ``test_mode`` high these edge counts do not
-  hold, because the synchronizer is bypassed.
+  ``pred_valid`` are low. In functional mode they change only on rising
+  ``clk`` edges, also when ``rst_n`` falls or rises between edges. A command
+  beat or a prediction beat that meets ready and valid on an edge before the
+  port closes is transferred as usual.
 * While ``rst_n`` is low, or the core's synchronized reset is still asserted,
   ``axi_arvalid`` and ``axi_rready`` are low. They fall as soon as ``rst_n``
   falls, because the AXI slave shares the pin.
@@ -169,10 +166,45 @@ three-stage synchronizer in their own domain.
   plan.
 * The first command beat after a core reset may be presented in the first
   cycle after ``rst_n`` rises. It is accepted once ``cmd_ready`` rises.
-* With ``test_mode`` high, each reset pin bypasses its synchronizer and
-  reaches the leaf registers on the next edge of its own clock. The ports
-  behind it then open at least two cycles of that clock earlier than in
-  functional mode (``cmd_ready`` on ``clk``, ``apb_pready`` on ``pclk``).
+* With ``test_mode`` high, each reset pin bypasses its synchronizer. It
+  reaches the port gates at once and the leaf registers on the next edge of
+  its own clock, so the ports close as the pin falls, between edges, and open
+  at least two cycles of that clock earlier than in functional mode
+  (``cmd_ready`` on ``clk``, ``apb_pready`` on ``pclk``).
+
+The table gives the edges on which each port closes and may open again.
+Edges are those of the port's own clock, counted from the change of the pin,
+so edge 1 is the first rising edge after it. A pin that changes within the
+setup time of an edge may be taken one edge later by the synchronizer. A
+port that is low after an edge takes no transfer on the next one, whatever
+its peer drives, so the last command or prediction beat that can pass in a
+core reset is the one on ``clk`` edge 3 after ``rst_n`` falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - low from
+     - may rise again, functional mode
+     - may rise again, ``test_mode`` high
+   * - ``cmd_ready``, ``pred_valid``
+     - ``clk`` edge 3 after ``rst_n`` falls (with ``test_mode`` high, the
+       fall of ``rst_n``)
+     - ``clk`` edge 4 after ``rst_n`` rises
+     - ``clk`` edge 1 after ``rst_n`` rises
+   * - ``axi_arvalid``, ``axi_rready``
+     - the fall of ``rst_n``
+     - ``clk`` edge 4 after ``rst_n`` rises
+     - ``clk`` edge 1 after ``rst_n`` rises
+   * - ``apb_pready``
+     - the fall of ``presetn``
+     - ``pclk`` edge 4 after ``presetn`` rises
+     - ``pclk`` edge 1 after ``presetn`` rises
+
+In the release RTL, ``cmd_ready`` of an empty queue rises one edge after the
+earliest, on ``clk`` edge 5 after ``rst_n`` rises (edge 2 with ``test_mode``
+high), because the command unit itself leaves reset with the leaves.
+``apb_pready`` rises on ``pclk`` edge 4 (edge 1).
 
 Command port
 ------------

@@ -148,9 +148,9 @@ Prediction port:
 * ``pred_valid`` must not rise when no beat is outstanding, nor for a
   command whose last beat has not been accepted yet. After the last
   expected beat the bench waits 500 cycles for anything further.
-* A beat taken while ``rst_n`` is low, before the fourth ``clk`` edge after
-  its fall, has been transferred and is compared as usual. A waiting beat
-  must stay at the port through the second edge.
+* A beat taken on one of the first three ``clk`` edges after ``rst_n``
+  falls has been transferred and is compared as usual. A waiting beat must
+  stay at the port through the second edge.
 * After a core reset, the expected beats of every command that had a beat
   accepted before the reset and was not fully received are discarded.
   The beats of later commands must follow.
@@ -165,22 +165,35 @@ AXI read master:
 
 Resets and unknown values:
 
+The edges are those of the table in the Resets section of the interface
+note. The clock generators count the rising edges since the last change of
+``rst_n`` and of ``presetn``.
+
 * ``axi_arvalid`` and ``axi_rready`` must be low at every ``clk`` sample
-  point while ``rst_n`` is low, and ``apb_pready`` at every ``pclk`` sample
-  point while ``presetn`` is low. The first four ``clk`` cycles and two
-  ``pclk`` cycles of the run are not judged, so that the initial reset can
-  act.
+  point while ``rst_n`` is low and until the fourth edge after it rises, and
+  ``apb_pready`` at every ``pclk`` sample point while ``presetn`` is low and
+  until the fourth ``pclk`` edge after it rises. The first four ``clk``
+  cycles and two ``pclk`` cycles of the run are not judged, so that the
+  initial reset can act.
 * ``cmd_ready`` and ``pred_valid`` must be low at every sample point from
-  the fourth ``clk`` edge after ``rst_n`` falls until the fourth edge after
-  it rises. The clock generator counts the edges since the last change of
-  ``rst_n``.
+  the third ``clk`` edge after ``rst_n`` falls until the fourth edge after
+  it rises.
 * Every change of ``cmd_ready`` and ``pred_valid`` is checked in the time
   step in which it happens. It must come at a rising ``clk`` edge, it must
-  not be a rise from the fourth edge after ``rst_n`` falls, and it must not
+  not be a rise from the third edge after ``rst_n`` falls, and it must not
   be a rise before the fourth edge after ``rst_n`` rises. The ``clk`` edges
   on which both signals fell are printed for the resets between edges.
-* These edge counts do not apply while ``test_mode`` is high, since the
-  bypass reaches the ports between edges.
+* While ``test_mode`` is high the bypass reaches the ports between edges,
+  so the counts above give way to these: ``cmd_ready`` and ``pred_valid``
+  must be low at every sample point while ``rst_n`` is low and until the
+  first edge after it rises, and ``apb_pready`` until the first ``pclk``
+  edge after ``presetn`` rises. ``axi_arvalid`` and ``axi_rready`` are
+  judged only while ``rst_n`` is low.
+* When ``presetn`` changes in the time step of a rising ``pclk`` edge, the
+  edge counts after its release are not judged, because the simulator may
+  order the two either way. This can only happen when both resets are
+  released together, because the bench then changes ``presetn`` at a
+  falling edge of ``clk``.
 * After the first release, ``pred_valid`` and ``axi_arvalid`` must never be
   unknown, and a beat with ``pred_valid`` high must carry known data.
 
@@ -197,7 +210,7 @@ Run limits and coverage targets:
 
 * When the case ends with a limits op, the last expected beat must arrive
   by its cycle, and the accepted AXI bursts must total no more than its
-  beats. Both are checked after the quiet spell at the end of the run.
+  beats. Both are checked after the quiet spell at the end of the case.
 * When the case has a cover op, the peak of live footprints and the cycles
   with ``rd_hold`` high must reach its targets. The probe module checks them
   (see Coverage probes), so only ``make sim`` does.
@@ -216,6 +229,35 @@ Progress:
 The bench does not check the 17-cycle latency, which an assertion in the
 RTL checks for every sample.
 
+Port gates in reset
+-------------------
+
+A port whose gate misses its reset shows itself only when its peer offers a
+transfer on the edge where the port should be closed. After the last op of
+the ``resets`` case, and before its test-mode releases, the bench therefore
+sets up every handshake and gives one core reset and one register file reset
+of the minimum lengths:
+
+* The case's last command is sent again with ``pred_ready`` held low, and its
+  expected beats are queued once more. Once its first beat waits at the
+  port, the slave holds ``axi_arready`` low and the command is sent a third
+  time. ``rst_n`` falls at the first falling edge after a sample point with
+  ``pred_valid``, ``axi_arvalid`` and ``cmd_ready`` all high. The run fails
+  if that takes more than 20,000 cycles.
+* ``axi_arready`` and ``axi_rvalid`` are driven high from the fall, and
+  ``cmd_valid`` (with random data) and ``pred_ready`` from the falling edge
+  after ``clk`` edge 3, where the command and prediction ports must be
+  closed. All four stay high until the falling edge after edge 4 from the
+  rise of ``rst_n``, where the leaves have left reset. The bench checks that
+  all four were high at the sample point before edge 4.
+* ``presetn`` falls in the access phase of a read of ``FRAME_SIZE``, which
+  stays on the bus until the falling edge after ``pclk`` edge 4 from the rise
+  of ``presetn``.
+
+The monitors of the previous section judge the ports at every sample point
+of these resets. The commands sent for the check are dropped by the core
+reset, as its rules in the Checks section say.
+
 Coverage probes
 ---------------
 
@@ -228,7 +270,7 @@ absolute hierarchical names, at every ``clk`` sample point of the bench
 (``bittern_mc_tb.clk_sample``) while ``rst_n`` is high after its first
 release. No check depends on them except the targets of a cover op, which the
 bench parses into ``live_target`` and ``hold_target`` and the probes read at
-the end of the run.
+the end of each case.
 
 Sign-off builds only the files of the bench in ``design.json``, which leaves
 the probe file out, because the synthesized and routed netlists are flat and
@@ -252,11 +294,14 @@ and checks the targets in every run, and CI runs ``make sim``.
      - longest run of consecutive cycles with a read on one SRAM, and on one
        row bank
 
-The probes report from a ``final`` block, after the bench's ``BENCH PASS``
-or ``BENCH FAIL`` line. Every run prints the counts on a ``probes:`` line.
-A missed target adds a line such as ``BENCH FAIL at cycle 19700: rd_hold was
-high in 85 cycles, the case needs 86`` and raises ``$error``, which fails the
-run in ``make sim`` although it comes after ``BENCH PASS``. The footprint
+The probes report on the last case from a ``final`` block, after the
+bench's ``BENCH PASS`` or ``BENCH FAIL`` line. In a run of two cases they
+report on the first when the bench resets the design for the second (on the
+event ``case_change``), and start their counts again. Every case prints its
+counts on a ``probes:`` line. A missed target adds a line such as ``BENCH
+FAIL at cycle 19700: rd_hold was high in 85 cycles, the case needs 86``, and
+the ``final`` block raises ``$error``, which fails the run in ``make sim``
+although it comes after ``BENCH PASS``. The footprint
 generator stops allocating at 16 live footprints, and the window sequencer
 holds 16 footprints, so the peak cannot pass 16.
 
@@ -364,7 +409,8 @@ Runs
 
 The runs are listed in ``design.json``. Each runs from the repository root,
 with ``+period_ns=0.7407`` appended. What each case contains is in the
-verification note.
+verification note. ``make sim`` runs the same runs and names each after its
+cases (``errors+config``).
 
 .. list-table::
    :header-rows: 1
@@ -384,22 +430,22 @@ verification note.
      -
    * - ``+test=ring``
      - long ``pred_ready`` stalls of 1000 to 6000 cycles
-   * - ``+test=errors``
-     - SLVERR and DECERR responses from the case's memory flags
-   * - ``+test=config``
-     -
+   * - ``+test=errors +then=config``
+     - SLVERR and DECERR responses from the case's memory flags, then the
+       ``config`` case (see Runs of two cases)
    * - ``+test=resets +verilator+rand+reset+2 +seed=5``
-     - random start state of the design and of the bench's variables. At
-       the end of the run the bench counts the ``clk`` cycles from the
-       release of a minimum core reset to ``cmd_ready`` high, once in
-       functional mode and once with ``test_mode`` raised during the reset
-       (5 and 2 on the RTL), and then gives a normal reset that must bring
-       back the functional count. The run fails unless test mode saves at
-       least 2 cycles, which it does not when the reset select ignores
-       ``test_mode``. The register file is timed alike on ``pclk``, from
-       the release of a minimum ``presetn`` to the end of a read presented
-       from the release (4 and 1 on the RTL). The case also has six core
-       resets in mid-traffic between ``clk`` edges.
+     - random start state of the design and of the bench's variables. The
+       case has six core resets in mid-traffic between ``clk`` edges. After
+       its last op the bench checks the port gates (see Port gates) and then
+       counts the ``clk`` cycles from the release of a minimum core reset to
+       ``cmd_ready`` high, once in functional mode and once with
+       ``test_mode`` raised during the reset (5 and 2 on the RTL), and then
+       gives a normal reset that must bring back the functional count. The
+       run fails unless test mode saves at least 2 cycles. The register file
+       is timed alike on ``pclk``, from the release of a minimum ``presetn``
+       to the end of a read presented from the release (4 and 1 on the RTL).
+       The register read after each of these resets (``FRAME_SIZE``) is
+       written with a nonzero value first and must then read zero.
    * - ``+test=random +seed=11``
      - another seed for the bench's own randomness
    * - ``+test=footprints``
@@ -409,6 +455,8 @@ verification note.
    * - ``+test=holds``
      - 16x16 blocks along the top and bottom edges of all three planes,
        with motion out of the plane. Needs 20 cycles of ``rd_hold``.
+   * - ``+test=coefs``
+     - every coefficient row through every lane
 
 .. list-table::
    :header-rows: 1
@@ -421,6 +469,9 @@ verification note.
      - case directory ``tests/cases/NAME/``. The shared
        ``tests/cases/frames/mem.hex`` is loaded first if it exists, and the
        case's own ``mem.hex`` replaces beats at the same address.
+   * - ``+then=NAME``
+     - none
+     - a second case, played after the first (see Runs of two cases)
    * - ``+seed=N``
      - the simulator's own
      - seed of ``$urandom``
@@ -431,11 +482,12 @@ verification note.
      - 1,000,000
      - watchdog limit, for debugging
 
-A run prints a summary of the case, a line for each reset op, the totals
-(cycles, commands, beats, samples, beats dropped by resets, resets, AXI
-bursts and their beats, and the most bursts outstanding), the figures
-against the run limits when the case has them, ``FIGURE cycles N`` and
-then ``BENCH PASS``. In our own build the ``probes:`` line follows it. The workload run also prints ``FIGURE
+For each case a run prints a summary of the case, a line for each reset op
+and the figures against the run limits when the case has them. Then come
+the totals of the run (cycles, commands, beats, samples, beats dropped by
+resets, resets, AXI bursts and their beats, and the most bursts
+outstanding), ``FIGURE cycles N`` and ``BENCH PASS``. In our own build a
+``probes:`` line follows each case. The workload run also prints ``FIGURE
 samples_per_kcycle N``, the samples of accepted beats times 1000 over the
 cycles between the FIGURE START and FIGURE STOP ops.
 
@@ -474,9 +526,80 @@ its fault, or when the bursts of the second replay all have the same length.
 On the 1.0 RTL it stops at the first fault with ``AXI flag not set 33 pclk
 cycles after rlast fault 0 on burst 16``.
 
-Sign-off takes at most twelve runs of a bench. The configuration of release
-1.1 therefore lists ``rlast`` in place of ``basic``, whose case it plays in
-full with every check, and ``make rlast-sim`` runs all thirteen.
+The configuration of release 1.1 runs ``rlast`` with the ``basic`` case
+after it (see Runs of two cases). ``make rlast-sim`` runs ``basic`` alone as
+well.
+
+Runs of two cases
+-----------------
+
+Sign-off takes at most twelve runs of a bench, and release 1.0 has thirteen
+cases to play, release 1.1 fourteen with ``rlast``. Two runs therefore play a
+second case after their own, named by ``+then``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configurations
+     - why these two
+   * - ``+test=errors +then=config``
+     - 1.0 and 1.1
+     - two short cases of register traffic and error flags, neither with a
+       seed, a cover op or a bench setting of its own
+   * - ``+test=rlast +then=basic``
+     - 1.1
+     - ``rlast`` plays the ``basic`` case already, with the last-beat faults
+       and the ``STATUS`` checks, and the run of two cases brings back
+       ``basic`` as release 1.0 runs it
+
+``workload`` stays alone because power and the cycle figure come from it,
+and ``resets`` because its random start state can only be had at time zero.
+``rlast`` comes first in its run, since its checker thread starts at time
+zero and the cutting reset counts bursts from there.
+
+Between the two cases the bench asserts both resets for as long as at time
+zero and releases them as at the start of a run, the one whose port the
+first op uses last. While they are low it drops the first case (its ops,
+expected beats, memory image, command numbers, stalls, limits and cover
+targets) and loads the second. Every check of the first case, the quiet
+spell and the limits included, is made before that reset, and the probes
+judge its cover targets as the reset falls and count afresh. The second
+case's cycle limit counts from the fall of that reset, as the first's counts
+from time zero, and its AXI read beats from there too. The second case
+therefore meets the design and the bench as in a run of its own, except
+for the random backpressure and AXI timing, which go on from the first case
+instead of starting from the seed.
+
+We checked that no mutant escapes through a merge. For each pair, sign-off's
+mutation check ran on two configurations of the same name as the real one,
+so with the same draw, one listing the two runs alone and one the run of two
+cases. Every mutant that one of the separate runs caught was caught by the
+run of two cases as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration and pair
+     - caught by the two runs alone
+     - caught by the run of two cases
+     - caught by the run of two cases only
+   * - 1.0, ``errors`` and ``config``
+     - 42 of 54
+     - 43 of 54
+     - ``core_rst_early`` left out of the gate of ``cmd_ready``
+   * - 1.1, ``errors`` and ``config``
+     - 42 of 54
+     - 43 of 54
+     - the same
+   * - 1.1, ``rlast`` and ``basic``
+     - 33 of 54
+     - 33 of 54
+     -
+
+The run of two cases catches the ``cmd_ready`` mutant because the reset
+between its cases is judged like any other, and neither case has a core
+reset of its own.
 
 Building and running
 --------------------

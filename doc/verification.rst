@@ -316,9 +316,11 @@ estimates for sizing the runs, not measurements.
        ``rst_n`` falls and rises between ``clk`` edges (each of 26, 77,
        115, 154, 200 and 243 256ths of the period once for a fall and once
        for a rise), each after 3 to 12 new commands, so that ``cmd_ready``
-       is high at some of the falls. After the last op the testbench times
-       a minimum reset of the core and one of the register file, each in
-       functional mode, in test mode and in functional mode again
+       is high at some of the falls. After the last op the testbench
+       resets the core and the register file once each with every port
+       offered a transfer (see the testbench note, Port gates in reset),
+       and times a minimum reset of the core and one of the register file,
+       each in functional mode, in test mode and in functional mode again
      - 252 (38 dropped)
      - 34,176
      - 13,400
@@ -517,47 +519,156 @@ the patched RTL. The model and the cases are unchanged, because the check
 changes no sample, only the ``AXI`` flag. The ``rlast`` run plays the
 ``basic`` case with last-flag faults and reads ``STATUS`` around each one
 (see the testbench note). It fails on the 1.0 RTL at its first fault
-(``make rlast-sim-test``). It stands in the place of ``basic`` in the
-configuration, which sign-off limits to twelve runs, and ``make rlast-sim``
-runs all thirteen.
+(``make rlast-sim-test``). In the configuration it plays the ``basic`` case
+again after its own, because sign-off limits a bench to twelve runs (see
+Runs of two cases in the testbench note), and ``make rlast-sim`` runs
+``basic`` alone as well.
 
 The sign-off of release 1.1 (run r08) caught 86.7% of its mutants (limit
 85%) and 95% of the control mutants (limit 70%), with 100% of lines and
 branches covered. Its configuration has another name, so sign-off drew
 another set of mutants than for 1.0. Five survived, and none is in the
-patch:
+patch. A mutation check of the 1.0 configuration at commit 6903dac left the
+same five, with the same figures.
+
+We built each of them by hand in a copy of the patched RTL (``make
+rlast-src``, then a copy of ``build/flow/rlast/src/rtl``) and ran the
+testbench against it with the build of ``make sim``, pointing ``SIM_RTL`` at
+the copy and ``SIM_BENCH`` at the patched bench. The effects below are those
+that the runs showed.
 
 .. list-table::
    :header-rows: 1
 
    * - change
      - effect at the ports
-     - status
-   * - reset value of ``valid_s14`` in ``bmc_obmc`` set to 1
-     - none (see the table above)
-     -
-   * - bit 2 of ``bank_rows`` in ``bmc_tile_dec`` inverted in reset
-     - none known; the same register as the ``bank_rows[0]`` change above
-     - not built by hand
-   * - the case value 147 of the V coefficient table read as 146 in one
-       coefficient group of lane 2
-     - a warped sample of lane 2 whose V phase index is 146 or 147 gets the
-       wrong coefficient. No case filters that phase in lane 2
-     - open: needs a warp case with that phase in lane 2
+     - answer
    * - ``core_rst_early`` left out of the gate of ``cmd_ready``
-     - ``cmd_ready`` falls one edge later when a core reset begins, with the
-       leaves, while the logic behind it still runs
-     - open: the ``resets`` run does not look at ``cmd_ready`` on the edge
-       where the reset root rises
+     - ``cmd_ready`` falls on ``clk`` edge 4 after ``rst_n`` falls instead of
+       edge 3, so a command beat can still pass on edge 4. The ``resets``
+       run passed and printed ``cmd_ready fell on clk edge 4`` for four of
+       its six resets between edges
+     - the interface note gives the exact edges, and the bench judges
+       ``cmd_ready`` and ``pred_valid`` from edge 3. The ``resets`` run stops
+       at its first core reset with ``cmd_ready is not low in core reset, clk
+       edge 3 after rst_n fell``, and so does its port gate check alone
    * - ``test_mode`` held low at the test input of the core reset mux
-     - in test mode the core reset follows the synchronizer instead of the
-       tester
-     - open: the test-mode phase of the ``resets`` run does not tell the two
-       apart
+     - with ``test_mode`` high the mux selects neither input, so the core is
+       not reset at all. ``cmd_ready`` stayed high through the test-mode
+       reset, and the run counted 0 cycles from the release to ``cmd_ready``
+       against 5 in functional mode, which passed the check of at least two
+       cycles saved
+     - ``cmd_ready`` and ``pred_valid`` must be low while ``rst_n`` is low in
+       test mode and until the first edge after it rises. The ``resets`` run
+       stops with ``cmd_ready is high with test_mode high, rst_n 0, clk edge
+       1 after its change``
+   * - the same change in the register file's reset mux (not drawn)
+     - the register file is not reset in test mode, and ``apb_pready`` is
+       high from the release. The run counted 0 ``pclk`` cycles against 4
+       and passed
+     - ``apb_pready`` must be low until the first ``pclk`` edge after
+       ``presetn`` rises in test mode, and ``FRAME_SIZE`` is written before
+       each timed reset and must read zero after it. The ``resets`` run stops
+       with ``apb_pready is high after pclk edge 0 from the rise of presetn,
+       test_mode 1``
+   * - bit 2 of ``bank_rows`` in ``bmc_tile_dec`` inverted in reset
+     - none. The counter of row bank 0 then reads 4 more than its closing
+       writes, modulo 8, for the whole run, which is what the
+       ``bank_rows[0]`` change in the table above gives, and the reasoning
+       there holds. Every run of ``make rlast-sim`` passed against the copy,
+       each with the same ``FIGURE cycles``, AXI bursts and probe counts as
+       on the unchanged RTL
+     - none needed
+   * - reset value of ``valid_s14`` in ``bmc_obmc`` set to 1
+     - none (see the table above). Every run of ``make rlast-sim`` passed
+       against the copy, each with the same cycles, AXI bursts and probe
+       counts as on the unchanged RTL
+     - none needed
+   * - bit 0 of the case value 147 of ``warp_code`` inverted in the V
+       coefficients of tap 1 of lane 2
+     - none. With the low bits of the phase fixed by the one-hot select, the
+       item compares the high bits with 9, and the change makes it 8. Phase
+       147 then takes the default, zero, and phase 131 still meets its own
+       item first. Of the code only the digits of tap 1 are registered in
+       that group, and tap 1 of ``Warped_Filters`` rows 131 and 147 is 0, so
+       those digits do not change. Our earlier reading, row 146 in place of
+       147, was wrong. We built the change in tap 1 of every lane, and every
+       run of ``make rlast-sim`` passed, ``coefs`` included, with the same
+       cycles, AXI bursts and probe counts as on the unchanged RTL. The same
+       change in tap 2, whose coefficient is 4, fails ``coefs`` with
+       ``command 66 beat 5 of 16: pred_data 0209011c03300275, expected
+       020d012c033f0280``
+     - none possible. Sign-off's proof gave up after its minute
 
-The effects of the last three are our reading of the RTL; none of them was
-built by hand or run. They came with the new draw and have no better test
-yet, and the README lists them as open.
+The copies run against every run were made as follows, from the repository
+root, with ``M`` the copy's folder::
+
+    make sim SIM_DIR=M/tb SIM_RTL="M/rtl/bmc_pkg.sv ... M/rtl/bittern_mc.sv" \
+      SIM_BENCH=build/flow/rlast/src/tb/bittern_mc_tb.sv \
+      SIM_PROBES=build/flow/rlast/src/tb/bittern_mc_probes.sv \
+      SIM_TESTS="basic workload warp obmc edges ring errors resets random footprints holds coefs rlast" \
+      SIM_ARGS_rlast=+then=basic
+
+The mutant of ``cmd_ready`` has its like in every gate of the table of the
+interface note, so we built those too. Each of them that the ports can show
+is caught by the whole ``resets`` run, and by its port gate check on its
+own, run on a copy of the case cut after its first two commands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - first failure of the ``resets`` run
+   * - ``core_rst_early`` left out of the gate of ``pred_valid``
+     - ``pred_valid is not low in core reset, clk edge 3 after rst_n fell``
+   * - ``rst_n`` left out of the gate of ``axi_arvalid``
+     - ``axi_arvalid is not low in core reset``
+   * - ``rst_n`` left out of the gate of ``axi_rready``
+     - ``axi_rready is not low in core reset``
+   * - ``presetn`` left out of the gate of ``apb_pready``
+     - ``apb_pready is not low in register file reset``
+   * - the leaf left out of the gate of ``apb_pready``
+     - ``apb_pready is high after pclk edge 0 from the rise of presetn,
+       test_mode 0``
+   * - the leaf left out of the gate of ``axi_arvalid``
+     - none, and none can be: the master's own ``axi_arvalid`` register is
+       cleared by the same leaf and stays low until the leaf falls
+
+Mutation figures
+~~~~~~~~~~~~~~~~
+
+We ran sign-off's mutation check on both configurations at commit 6903dac
+and again with the changes above, each with its own output folder
+(``signoff run CONFIG --only mutants --out build/so_mut_X``). The draw did
+not move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - mutants caught (limit 85%)
+     - control mutants caught (limit 70%)
+     - survivors
+   * - 1.0, commit 6903dac
+     - 86.7% (26 of 30)
+     - 95% (19 of 20)
+     - 5
+   * - 1.0, now
+     - 93.3% (28 of 30)
+     - 95% (19 of 20)
+     - 3
+   * - 1.1, commit 6903dac
+     - 86.7% (26 of 30)
+     - 95% (19 of 20)
+     - 5
+   * - 1.1, now
+     - 93.3% (28 of 30)
+     - 95% (19 of 20)
+     - 3
+
+The three that survive in both are the ``valid_s14``, ``bank_rows`` and
+``warp_code`` changes of the table above, none of which any port can show.
+No new survivor came up.
 
 Known gaps
 ----------

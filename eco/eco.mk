@@ -108,9 +108,12 @@ rlast-equiv-test: $(RLAST_DEF)
 	@echo "rlast-equiv-test: the damaged netlist fails as it should"
 
 # SIMULATION
-# The testbench's runs on the patched RTL, with the run of the new check.
+# The testbench's runs on the patched RTL, with the run of the new check. As
+# in sign-off, that run plays the basic case after its own, and basic also
+# runs alone here.
 RLAST_SIM := SIM_DIR=$(RLAST_BUILD)/tb SIM_RTL="$(RLAST_RTL_FILES)" SIM_BENCH=$(RLAST_BENCH) \
-             SIM_PROBES=$(RLAST_SRC)/tb/bittern_mc_probes.sv SIM_TESTS="$(SIM_TESTS) rlast"
+             SIM_PROBES=$(RLAST_SRC)/tb/bittern_mc_probes.sv SIM_TESTS="$(SIM_TESTS) rlast" \
+             SIM_ARGS_rlast=+then=basic
 rlast-sim: $(RLAST_SRC)/stamp
 	$(MAKE) --no-print-directory sim $(RLAST_SIM)
 

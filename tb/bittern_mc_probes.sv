@@ -13,7 +13,7 @@ module bittern_mc_probes;
   int unsigned bank_run_peak;
   int unsigned misses;
 
-  initial begin
+  function automatic void clear_counts();
     live_peak = 0;
     live_peak_cycles = 0;
     hold_cycles = 0;
@@ -26,6 +26,10 @@ module bittern_mc_probes;
     end
     sram_run_peak = 0;
     bank_run_peak = 0;
+  endfunction
+
+  initial begin
+    clear_counts();
     misses = 0;
   end
 
@@ -67,9 +71,10 @@ module bittern_mc_probes;
   end
 
   // TARGETS OF THE COVER OP
-  // The check runs after the bench's own verdict, so a miss is printed as a
-  // BENCH FAIL line of its own, which fails the run wherever it appears.
-  final begin
+  // Each case is judged when the bench moves on to the next one, and the last
+  // after the bench's own verdict, where a miss is printed as a BENCH FAIL
+  // line of its own, which fails the run wherever it appears.
+  function automatic void report();
     $display("probes: live footprints peak %0d for %0d cycles, rd_hold %0d cycles, longest fill wait %0d, longest read run on one SRAM %0d, on one row bank %0d",
              live_peak, live_peak_cycles, hold_cycles, fill_wait_peak, sram_run_peak, bank_run_peak);
     if (live_peak < bittern_mc_tb.live_target) begin
@@ -82,6 +87,15 @@ module bittern_mc_probes;
       $display("BENCH FAIL at cycle %0d: rd_hold was high in %0d cycles, the case needs %0d",
                bittern_mc_tb.cycle, hold_cycles, bittern_mc_tb.hold_target);
     end
+  endfunction
+
+  always @(bittern_mc_tb.case_change) begin
+    report();
+    clear_counts();
+  end
+
+  final begin
+    report();
     if (misses != 0) begin
       $error("coverage targets missed: %0d", misses);
     end

@@ -31,9 +31,13 @@ module bittern_mc_tb;
   localparam int unsigned RELEASE_TIMEOUT = 64;        // clk cycles from rst_n rising to cmd_ready
   localparam int unsigned BYPASS_GAIN = 2;             // test mode saves at least these cycles
   localparam logic [11:0] CLEARED_REGISTER = 12'h060;  // FRAME_SIZE, zero after a register file reset
-  localparam int unsigned PORT_HOLD_EDGES = 3;         // cmd_ready and pred_valid fall on the 3rd or 4th
-  localparam int unsigned PORT_CLOSE_EDGES = 4;        // clk edge after rst_n falls
+  localparam logic [31:0] CLEARED_FILL = 32'h00BF013F;  // written before each timed reset
+  localparam int unsigned PORT_HOLD_EDGES = 3;         // a waiting beat stays through the 2nd clk edge
+  localparam int unsigned PORT_CLOSE_EDGES = 3;        // cmd_ready and pred_valid fall on the 3rd after rst_n falls
   localparam int unsigned PORT_OPEN_EDGES = 4;         // and rise no earlier than the 4th after it rises
+  localparam int unsigned APB_OPEN_EDGES = 4;          // pclk edges after presetn rises before apb_pready may
+  localparam int unsigned BYPASS_OPEN_EDGES = 1;       // with test_mode high, ports may rise from the 1st edge
+  localparam int unsigned GATE_TIMEOUT = 20_000;       // clk cycles to set up the port gate check
   localparam int unsigned TRAFFIC_TIMEOUT = 20_000;    // clk cycles a mid-traffic reset waits for its beat
   localparam int unsigned COMMANDS_BEHIND = 2;         // commands queued behind the beat at the port
 
@@ -70,6 +74,8 @@ module bittern_mc_tb;
   realtime     clk_rise_time;                          // of the latest rising clk edge
   int unsigned reset_edges;                            // rising clk edges since rst_n last changed
   int unsigned pclk_cycle;
+  realtime     pclk_rise_time;                         // of the latest rising pclk edge
+  int unsigned apb_reset_edges;                        // rising pclk edges since presetn last changed
   int unsigned start_clk;                              // start marks of the reset waits
   int unsigned start_pclk;
 
@@ -102,9 +108,13 @@ module bittern_mc_tb;
   // The APB clock starts at an odd offset so that its edges drift against clk.
   initial begin
     pclk_cycle = 0;
+    pclk_rise_time = 0.0;
+    apb_reset_edges = 0;
     pclk = 1'b0;
     #3.217;
     forever begin
+      pclk_rise_time = $realtime;
+      apb_reset_edges = apb_reset_edges + 1;
       pclk = 1'b1;
       #5.0;
       pclk = 1'b0;
@@ -459,8 +469,10 @@ module bittern_mc_tb;
 
   // OUTPUTS IN RESET
   // The AXI outputs close with the pin. The command and prediction ports close
-  // and open on clk edges counted from its changes. Test mode bypasses the
-  // synchronizer, so those counts do not apply while it is high.
+  // and open on clk edges counted from its changes. All of them stay low until
+  // the leaves leave reset, on the 4th edge after the pin rises. Test mode
+  // bypasses the synchronizer, so the ports are then low while the pin is low
+  // and may open from the first edge after it rises.
   always @(clk_sample) begin
     if (outputs_judged && rst_n === 1'b0) begin
       if (axi_arvalid !== 1'b0) begin
@@ -468,6 +480,24 @@ module bittern_mc_tb;
       end
       if (axi_rready !== 1'b0) begin
         fail("axi_rready is not low in core reset");
+      end
+    end else if (outputs_judged && test_mode === 1'b0 && reset_edges < PORT_OPEN_EDGES) begin
+      if (axi_arvalid !== 1'b0) begin
+        fail($sformatf("axi_arvalid is high after clk edge %0d from the rise of rst_n", reset_edges));
+      end
+      if (axi_rready !== 1'b0) begin
+        fail($sformatf("axi_rready is high after clk edge %0d from the rise of rst_n", reset_edges));
+      end
+    end
+    if (outputs_judged && test_mode === 1'b1
+        && (rst_n === 1'b0 || reset_edges < BYPASS_OPEN_EDGES)) begin
+      if (cmd_ready !== 1'b0) begin
+        fail($sformatf("cmd_ready is high with test_mode high, rst_n %b, clk edge %0d after its change",
+                       rst_n, reset_edges));
+      end
+      if (pred_valid !== 1'b0) begin
+        fail($sformatf("pred_valid is high with test_mode high, rst_n %b, clk edge %0d after its change",
+                       rst_n, reset_edges));
       end
     end
     if (outputs_judged && test_mode === 1'b0) begin
@@ -540,11 +570,34 @@ module bittern_mc_tb;
     watch_port_change(1'b0, pred_valid);
   end
 
+  // presetn changes at a falling clk edge too, which can meet a rising pclk
+  // edge in the same time step. The edge count of such a release is not
+  // judged, because the order of the two is up to the simulator.
+  bit          apb_edges_unsure;
+
+  task automatic set_presetn(input logic value);
+    presetn = value;
+    apb_reset_edges = 0;
+    apb_edges_unsure = $realtime == pclk_rise_time;
+  endtask
+
   always @(pclk_sample) begin
     if (apb_outputs_judged && presetn === 1'b0 && apb_pready !== 1'b0) begin
       fail("apb_pready is not low in register file reset");
+    end else if (apb_outputs_judged && presetn === 1'b1 && !apb_edges_unsure && apb_pready !== 1'b0
+                 && apb_reset_edges < (test_mode === 1'b1 ? BYPASS_OPEN_EDGES : APB_OPEN_EDGES)) begin
+      fail($sformatf("apb_pready is high after pclk edge %0d from the rise of presetn, test_mode %b",
+                     apb_reset_edges, test_mode));
     end
   end
+
+  // TRANSFERS OFFERED IN RESET
+  // While the port gates are checked, pred_ready is held high from the edge
+  // that closes the prediction port until the leaves leave reset, and the
+  // AXI slave offers a burst acceptance and a read beat through the reset.
+  bit          offer_ready;
+  bit          offer_axi;
+  bit          hold_arready;                           // keeps a burst waiting on axi_arready
 
   // PREDICTION BACKPRESSURE
   int unsigned ready_percent;
@@ -573,7 +626,10 @@ module bittern_mc_tb;
 
   always begin
     @(negedge clk);
-    if (cycle < stall_end) begin
+    if (offer_ready && ((rst_n === 1'b0 && reset_edges >= PORT_CLOSE_EDGES)
+                        || (rst_n === 1'b1 && reset_edges < PORT_OPEN_EDGES))) begin
+      pred_ready = 1'b1;
+    end else if (cycle < stall_end) begin
       pred_ready = 1'b0;
     end else if (burst_left != 0) begin
       pred_ready = 1'b1;
@@ -624,8 +680,8 @@ module bittern_mc_tb;
   logic [255:0] next_rdata;
 
   // AXI has one reset for both ends, so the slave's valid and ready fall with rst_n at once.
-  assign axi_arready = slave_arready & (rst_n === 1'b1);
-  assign axi_rvalid = slave_rvalid & (rst_n === 1'b1);
+  assign axi_arready = (slave_arready & (rst_n === 1'b1)) | offer_axi;
+  assign axi_rvalid = (slave_rvalid & (rst_n === 1'b1)) | offer_axi;
 
   function automatic void choose_axi_profile();
     int unsigned pick;
@@ -746,6 +802,9 @@ module bittern_mc_tb;
           axi_phase_left = axi_phase_left - 1;
         end
         next_arready = $urandom_range(99) < arready_percent;
+      end
+      if (hold_arready) begin
+        next_arready = 1'b0;
       end
     end
 
@@ -880,13 +939,13 @@ module bittern_mc_tb;
     if (with_apb && apb_next) begin
       set_rst_n(1'b1);
       @(negedge pclk);
-      presetn = 1'b1;
+      set_presetn(1'b1);
       apb_release_pclk = pclk_cycle;
       at_pclk_drive = 1'b1;
       at_clk_drive = 1'b0;
     end else begin
       if (with_apb) begin
-        presetn = 1'b1;
+        set_presetn(1'b1);
         apb_release_pclk = pclk_cycle;
       end
       set_rst_n(1'b1);
@@ -906,7 +965,7 @@ module bittern_mc_tb;
     set_rst_n(1'b0);
     core_resets = core_resets + 1;
     if (with_apb) begin
-      presetn = 1'b0;
+      set_presetn(1'b0);
       apb_resets = apb_resets + 1;
       $display("cycle %0d: core and register file reset, commands up to %0d dropped", cycle, drop_through_command);
     end else begin
@@ -999,7 +1058,7 @@ module bittern_mc_tb;
     if (!at_pclk_drive) begin
       @(negedge pclk);
     end
-    presetn = 1'b0;
+    set_presetn(1'b0);
     apb_resets = apb_resets + 1;
     $display("cycle %0d: register file reset", cycle);
     start_clk = cycle;
@@ -1008,7 +1067,7 @@ module bittern_mc_tb;
       @(negedge pclk);
     end
     @(negedge pclk);
-    presetn = 1'b1;
+    set_presetn(1'b1);
     apb_release_pclk = pclk_cycle;
     at_pclk_drive = 1'b1;
     at_clk_drive = 1'b0;
@@ -1076,12 +1135,11 @@ module bittern_mc_tb;
   // The register file's release is timed alike on pclk, from the release to
   // the first sample point with apb_pready high. A read of a register that the
   // reset clears is presented from the release, so the count ends at an
-  // access that completes.
+  // access that completes. The register is written first, so that the read
+  // also shows that the reset reached it.
   task automatic time_apb_release(input logic mode, output int unsigned edges);
-    if (!at_pclk_drive) begin
-      @(negedge pclk);
-    end
-    presetn = 1'b0;
+    apb_write(CLEARED_REGISTER, CLEARED_FILL, 1'b0);
+    set_presetn(1'b0);
     apb_resets = apb_resets + 1;
     start_clk = cycle;
     $display("cycle %0d: register file reset, test_mode %b", cycle, mode);
@@ -1093,7 +1151,7 @@ module bittern_mc_tb;
       @(negedge pclk);
     end
     @(negedge pclk);
-    presetn = 1'b1;
+    set_presetn(1'b1);
     apb_release_pclk = pclk_cycle;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
@@ -1150,6 +1208,142 @@ module bittern_mc_tb;
     end
   endtask
 
+  // PORT GATES IN RESET
+  // A core reset falls while a beat waits at the prediction port, a burst
+  // waits on axi_arready and cmd_ready is high, so that each port would show a
+  // transfer if its gate let one through. axi_arready and axi_rvalid are
+  // offered from the fall, cmd_valid and pred_ready from the edge that closes
+  // the command and prediction ports, all of them until the edge on which the
+  // leaves leave reset. The monitors above judge the ports. The case's last
+  // command is sent twice for it, on the configuration still active.
+  task automatic send_command_again(input int index);
+    bit sent;
+
+    sent = 1'b0;
+    foreach (ops[i]) begin
+      if (ops[i][319:312] == OP_COMMAND && int'(ops[i][311:296]) == index) begin
+        send_command_beat(index, 0, ops[i][256], ops[i][255:0]);
+        sent = 1'b1;
+      end
+    end
+    if (!sent) begin
+      fail($sformatf("case %s has no command %0d to send again", test_name, index));
+    end
+  endtask
+
+  task automatic check_core_gates();
+    int          command;
+    int unsigned first;
+    int unsigned count;
+    int unsigned waited;
+
+    if (expected.size() == 0) begin
+      fail("the port gate check has no command to send");
+      return;
+    end
+    command = int'(expected[expected.size() - 1].command);
+    count = expected.size();
+    first = count;
+    while (first > 0 && int'(expected[first - 1].command) == command) begin
+      first = first - 1;
+    end
+    for (int unsigned i = first; i < count; i++) begin
+      expected.push_back(expected[i]);
+      expected_position.push_back(expected_position[i]);
+    end
+
+    // a beat waiting, then a burst waiting
+    stall_end = cycle + 4 * GATE_TIMEOUT;
+    burst_left = 0;
+    send_command_again(command);
+    waited = 0;
+    while (pred_valid !== 1'b1 && waited < GATE_TIMEOUT) begin
+      @(clk_sample);
+      waited = waited + 1;
+    end
+    hold_arready = 1'b1;
+    send_command_again(command);
+    waited = 0;
+    do begin
+      @(clk_sample);
+      waited = waited + 1;
+    end while (!(pred_valid === 1'b1 && axi_arvalid === 1'b1 && cmd_ready === 1'b1) && waited < GATE_TIMEOUT);
+    if (pred_valid !== 1'b1 || axi_arvalid !== 1'b1 || cmd_ready !== 1'b1) begin
+      fail($sformatf("no beat and burst waiting with cmd_ready high in %0d cycles: pred_valid %b, axi_arvalid %b, cmd_ready %b",
+                     GATE_TIMEOUT, pred_valid, axi_arvalid, cmd_ready));
+    end
+
+    @(negedge clk);
+    drop_through_command = highest_sent_command;
+    set_rst_n(1'b0);
+    offer_axi = 1'b1;
+    offer_ready = 1'b1;
+    core_resets = core_resets + 1;
+    start_pclk = pclk_cycle;
+    $display("cycle %0d: core reset with a beat and a burst waiting and cmd_ready high, transfers offered until the leaves leave reset",
+             cycle);
+
+    repeat (PORT_CLOSE_EDGES) @(negedge clk);
+    cmd_valid = 1'b1;
+    cmd_last = 1'b1;
+    cmd_data = junk_256();
+    @(clk_sample);
+    if (cmd_valid !== 1'b1 || pred_ready !== 1'b1 || axi_arready !== 1'b1 || axi_rvalid !== 1'b1) begin
+      fail($sformatf("transfers not offered before clk edge %0d after rst_n fell: cmd_valid %b, pred_ready %b, axi_arready %b, axi_rvalid %b",
+                     reset_edges + 1, cmd_valid, pred_ready, axi_arready, axi_rvalid));
+    end
+
+    repeat (RESET_CLK_CYCLES - PORT_CLOSE_EDGES) @(negedge clk);
+    while (pclk_cycle - start_pclk < RESET_CORE_PCLK_CYCLES + 1) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    set_rst_n(1'b1);
+    repeat (PORT_OPEN_EDGES) @(negedge clk);
+    cmd_valid = 1'b0;
+    cmd_last = 1'b0;
+    cmd_data = junk_256();
+    offer_axi = 1'b0;
+    offer_ready = 1'b0;
+    hold_arready = 1'b0;
+    stall_end = cycle;
+    at_clk_drive = 1'b1;
+    at_pclk_drive = 1'b0;
+  endtask
+
+  // The register file's reset falls in the access phase of a read, which
+  // stays on the bus until the edge on which the register file leaves reset.
+  task automatic check_apb_gate();
+    if (!at_pclk_drive) begin
+      @(negedge pclk);
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = CLEARED_REGISTER;
+    apb_pwdata = 32'd0;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    set_presetn(1'b0);
+    apb_resets = apb_resets + 1;
+    start_clk = cycle;
+    $display("cycle %0d: register file reset in the access phase of a read, held until the register file leaves reset",
+             cycle);
+
+    repeat (RESET_PCLK_CYCLES) @(negedge pclk);
+    while (cycle - start_clk < RESET_CLK_CYCLES + 1) begin
+      @(negedge pclk);
+    end
+    @(negedge pclk);
+    set_presetn(1'b1);
+    apb_release_pclk = pclk_cycle;
+    repeat (APB_OPEN_EDGES) @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    at_pclk_drive = 1'b1;
+    at_clk_drive = 1'b0;
+  endtask
+
   function automatic bit is_apb_op(input logic [7:0] op);
     return op == OP_APB_WRITE || op == OP_APB_READ || op == OP_POLL;
   endfunction
@@ -1200,10 +1394,197 @@ module bittern_mc_tb;
   int unsigned figure_cycles;
   int unsigned figure_samples;
 
+  // OPS
+  // Fields of an op word: op [319:312], argument [311:256], data [255:0].
+  task automatic run_op(input int i, output bit ended);
+    ended = 1'b0;
+    case (ops[i][319:312])
+      OP_COMMAND: send_command_beat(int'(ops[i][311:296]), int'(ops[i][287:272]), ops[i][256], ops[i][255:0]);
+      OP_APB_WRITE: apb_write(ops[i][267:256], ops[i][31:0], ops[i][268]);
+      OP_APB_READ: apb_read(ops[i][267:256], ops[i][31:0], ops[i][63:32], ops[i][268]);
+      OP_WAIT: begin
+        if (ops[i][287:256] != 32'd0) begin
+          repeat (int'(ops[i][287:256])) @(negedge clk);
+          at_clk_drive = 1'b1;
+          at_pclk_drive = 1'b0;
+        end
+      end
+      OP_DRAIN: drain(int'(ops[i][287:256]));
+      OP_CORE_RESET: begin
+        if (ops[i][287:280] != 8'd0) begin
+          core_reset_between_edges(int'(ops[i][271:256]), int'(ops[i][287:280]), int'(ops[i][295:288]));
+        end else begin
+          core_reset(int'(ops[i][271:256]), ops[i][272], i + 1 < ops.size() && is_apb_op(ops[i + 1][319:312]));
+        end
+      end
+      OP_APB_RESET: apb_reset(int'(ops[i][271:256]));
+      OP_POLL: apb_poll(ops[i][267:256], ops[i][31:0], ops[i][63:32]);
+      OP_FIGURE_START: begin
+        figure_open = 1'b1;
+        figure_start_cycle = cycle;
+        figure_start_samples = samples_received;
+      end
+      OP_FIGURE_STOP: begin
+        if (!figure_open) begin
+          fail("FIGURE STOP without FIGURE START");
+        end
+        figure_open = 1'b0;
+        figure_done = 1'b1;
+        figure_cycles = figure_cycles + (cycle - figure_start_cycle);
+        figure_samples = figure_samples + (samples_received - figure_start_samples);
+      end
+      OP_STALL: begin
+        stall_end = cycle + int'(ops[i][287:256]);
+        burst_left = int'(ops[i][303:288]);
+        burst_ready = 1'b0;
+      end
+      OP_LIMITS: begin
+        cycle_limit = int'(ops[i][287:256]);
+        read_beat_limit = int'(ops[i][31:0]);
+      end
+      OP_READ_STALL: begin
+        read_stall_end = cycle + int'(ops[i][287:256]);
+      end
+      OP_COVER: begin
+        live_target = int'(ops[i][15:0]);
+        hold_target = int'(ops[i][63:32]);
+      end
+      OP_END: ended = 1'b1;
+      default: fail($sformatf("unknown op %h at stimulus line %0d", ops[i][319:312], i + 1));
+    endcase
+  endtask
+
+  // CASES
+  // A run plays one case, or two in turn when +then names the second. Both
+  // resets are then asserted between them for as long as at time zero, and
+  // the bench forgets the first case while they are low, so that the second
+  // meets the design and the bench as in a run of its own. Only the random
+  // timing goes on from the first case.
+  string       next_test;                              // from +then, empty for one case
+  int unsigned case_start_cycle;                       // cycle 0 of the case's own run
+  int unsigned case_start_beats;                       // beats_requested at that cycle
+  int unsigned case_read_beats;                        // AXI read beats of the case's own ops
+  event        case_change;                            // the probes report on the case before
+
+  function automatic void select_case(input string name);
+    test_name = name;
+    workload_run = test_name == "workload";
+    ring_run = test_name == "ring";
+    $display("test %s, clk period %0.4f ns", test_name, clk_period_ns);
+  endfunction
+
+  function automatic void forget_case();
+    ops.delete();
+    expected.delete();
+    expected_position.delete();
+    command_beats.delete();
+    memory.delete();
+    expect_next = 0;
+    hold_pending = 1'b0;
+    highest_sent_command = -1;
+    last_complete_command = -1;
+    drop_through_command = -1;
+    stall_end = 0;
+    burst_left = 0;
+    burst_ready = 1'b0;
+    read_stall_end = 0;
+    cycle_limit = 0;
+    read_beat_limit = 0;
+    finish_cycle = 0;
+    live_target = 0;
+    hold_target = 0;
+    mid_resets = 0;
+    mid_resets_ready = 0;
+  endfunction
+
+  task automatic start_next_case(input string name);
+    if (!at_clk_drive) begin
+      @(negedge clk);
+    end
+    drop_through_command = highest_sent_command;
+    set_rst_n(1'b0);
+    set_presetn(1'b0);
+    core_resets = core_resets + 1;
+    apb_resets = apb_resets + 1;
+    case_start_cycle = cycle;
+    case_start_beats = beats_requested;
+    -> case_change;
+    $display("cycle %0d: core and register file reset before the next case", cycle);
+
+    // The probes take the targets of the case before at the fall, so the next
+    // case is loaded only at the end of the reset.
+    start_clk = cycle;
+    start_pclk = pclk_cycle;
+    while (cycle - start_clk < RESET_CLK_CYCLES || pclk_cycle - start_pclk < RESET_CORE_PCLK_CYCLES + 1) begin
+      @(negedge clk);
+    end
+    forget_case();
+    select_case(name);
+    load_case();
+    @(negedge clk);
+    release_resets(1'b1, ops.size() != 0 && is_apb_op(ops[0][319:312]));
+  endtask
+
+  task automatic play_case();
+    bit          ended;
+    int unsigned waited;
+
+    foreach (ops[i]) begin
+      run_op(i, ended);
+      if (ended) begin
+        break;
+      end
+    end
+
+    // every expected beat, then a quiet spell
+    waited = 0;
+    while (expect_next < expected.size() && waited < END_TIMEOUT) begin
+      @(clk_sample);
+      waited = waited + 1;
+    end
+    if (expect_next < expected.size()) begin
+      fail($sformatf("%0d expected beats never arrived, the first of command %0d beat %0d",
+                     expected.size() - expect_next, expected[expect_next].command,
+                     expected_position[expect_next]));
+    end
+    finish_cycle = cycle;
+    repeat (END_QUIET_CYCLES) @(clk_sample);
+    case_read_beats = beats_requested - case_start_beats;
+
+    // port gates and test mode release
+    if (test_name == "resets") begin
+      check_core_gates();
+      check_apb_gate();
+      check_test_mode_release();
+      check_test_mode_apb_release();
+    end
+
+    if (mid_resets != 0) begin
+      $display("resets between clk edges %0d, with cmd_ready high %0d", mid_resets, mid_resets_ready);
+    end
+
+    // limits
+    if (cycle_limit != 0 && finish_cycle - case_start_cycle > cycle_limit) begin
+      fail($sformatf("the last beat arrived at cycle %0d of the case, the limit is %0d",
+                     finish_cycle - case_start_cycle, cycle_limit));
+    end
+    if (read_beat_limit != 0 && case_read_beats > read_beat_limit) begin
+      fail($sformatf("%0d AXI read beats requested, the limit is %0d", case_read_beats, read_beat_limit));
+    end
+    if (cycle_limit != 0 || read_beat_limit != 0) begin
+      $display("limits: last beat at cycle %0d of %0d, AXI read beats %0d of %0d",
+               finish_cycle - case_start_cycle, cycle_limit, case_read_beats, read_beat_limit);
+    end
+
+    // resets between edges
+    if (mid_resets != 0 && mid_resets_ready == 0) begin
+      fail($sformatf("cmd_ready was low at every one of the %0d resets between edges", mid_resets));
+    end
+  endtask
+
   // STIMULUS
   initial begin
     int          seed;
-    int unsigned waited;
 
     error_count = 0;
     outputs_judged = 1'b0;
@@ -1260,10 +1641,16 @@ module bittern_mc_tb;
     report_rise = 1'b0;
     ready_fall_edge = 0;
     valid_fall_edge = 0;
+    case_start_cycle = 0;
+    case_start_beats = 0;
+    case_read_beats = 0;
+    offer_ready = 1'b0;
+    offer_axi = 1'b0;
+    hold_arready = 1'b0;
 
     // resets asserted from time zero
     set_rst_n(1'b0);
-    presetn = 1'b0;
+    set_presetn(1'b0);
     cmd_valid = 1'b0;
     cmd_last = 1'b0;
     cmd_data = '0;
@@ -1290,12 +1677,12 @@ module bittern_mc_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
+    if (!$value$plusargs("then=%s", next_test)) begin
+      next_test = "";
+    end
     max_cycles = DEFAULT_MAX_CYCLES;
     void'($value$plusargs("max_cycles=%d", max_cycles));
-    workload_run = test_name == "workload";
-    ring_run = test_name == "ring";
-    $display("test %s, clk period %0.4f ns", test_name, clk_period_ns);
-
+    select_case(test_name);
     load_case();
 
     // initial reset
@@ -1314,109 +1701,16 @@ module bittern_mc_tb;
     core_released = 1'b1;
     release_resets(1'b1, ops.size() != 0 && is_apb_op(ops[0][319:312]));
 
-    // Fields of an op word: op [319:312], argument [311:256], data [255:0].
-    foreach (ops[i]) begin
-      case (ops[i][319:312])
-        OP_COMMAND: send_command_beat(int'(ops[i][311:296]), int'(ops[i][287:272]), ops[i][256], ops[i][255:0]);
-        OP_APB_WRITE: apb_write(ops[i][267:256], ops[i][31:0], ops[i][268]);
-        OP_APB_READ: apb_read(ops[i][267:256], ops[i][31:0], ops[i][63:32], ops[i][268]);
-        OP_WAIT: begin
-          if (ops[i][287:256] != 32'd0) begin
-            repeat (int'(ops[i][287:256])) @(negedge clk);
-            at_clk_drive = 1'b1;
-            at_pclk_drive = 1'b0;
-          end
-        end
-        OP_DRAIN: drain(int'(ops[i][287:256]));
-        OP_CORE_RESET: begin
-          if (ops[i][287:280] != 8'd0) begin
-            core_reset_between_edges(int'(ops[i][271:256]), int'(ops[i][287:280]), int'(ops[i][295:288]));
-          end else begin
-            core_reset(int'(ops[i][271:256]), ops[i][272], i + 1 < ops.size() && is_apb_op(ops[i + 1][319:312]));
-          end
-        end
-        OP_APB_RESET: apb_reset(int'(ops[i][271:256]));
-        OP_POLL: apb_poll(ops[i][267:256], ops[i][31:0], ops[i][63:32]);
-        OP_FIGURE_START: begin
-          figure_open = 1'b1;
-          figure_start_cycle = cycle;
-          figure_start_samples = samples_received;
-        end
-        OP_FIGURE_STOP: begin
-          if (!figure_open) begin
-            fail("FIGURE STOP without FIGURE START");
-          end
-          figure_open = 1'b0;
-          figure_done = 1'b1;
-          figure_cycles = figure_cycles + (cycle - figure_start_cycle);
-          figure_samples = figure_samples + (samples_received - figure_start_samples);
-        end
-        OP_STALL: begin
-          stall_end = cycle + int'(ops[i][287:256]);
-          burst_left = int'(ops[i][303:288]);
-          burst_ready = 1'b0;
-        end
-        OP_LIMITS: begin
-          cycle_limit = int'(ops[i][287:256]);
-          read_beat_limit = int'(ops[i][31:0]);
-        end
-        OP_READ_STALL: begin
-          read_stall_end = cycle + int'(ops[i][287:256]);
-        end
-        OP_COVER: begin
-          live_target = int'(ops[i][15:0]);
-          hold_target = int'(ops[i][63:32]);
-        end
-        OP_END: break;
-        default: fail($sformatf("unknown op %h at stimulus line %0d", ops[i][319:312], i + 1));
-      endcase
-    end
-
-    // every expected beat, then a quiet spell
-    waited = 0;
-    while (expect_next < expected.size() && waited < END_TIMEOUT) begin
-      @(clk_sample);
-      waited = waited + 1;
-    end
-    if (expect_next < expected.size()) begin
-      fail($sformatf("%0d expected beats never arrived, the first of command %0d beat %0d",
-                     expected.size() - expect_next, expected[expect_next].command,
-                     expected_position[expect_next]));
-    end
-    finish_cycle = cycle;
-    repeat (END_QUIET_CYCLES) @(clk_sample);
-
-    // test mode release
-    if (test_name == "resets") begin
-      check_test_mode_release();
-      check_test_mode_apb_release();
-    end
-
-    if (mid_resets != 0) begin
-      $display("resets between clk edges %0d, with cmd_ready high %0d", mid_resets, mid_resets_ready);
-    end
-
-    // limits
-    if (cycle_limit != 0 && finish_cycle > cycle_limit) begin
-      fail($sformatf("the last beat arrived at cycle %0d, the limit is %0d", finish_cycle, cycle_limit));
-    end
-    if (read_beat_limit != 0 && beats_requested > read_beat_limit) begin
-      fail($sformatf("%0d AXI read beats requested, the limit is %0d", beats_requested, read_beat_limit));
-    end
-
-    // resets between edges
-    if (mid_resets != 0 && mid_resets_ready == 0) begin
-      fail($sformatf("cmd_ready was low at every one of the %0d resets between edges", mid_resets));
+    play_case();
+    if (next_test != "") begin
+      start_next_case(next_test);
+      play_case();
     end
 
     $display("cycles %0d, commands %0d, beats %0d, samples %0d, beats dropped by reset %0d",
              cycle, commands_sent, beats_received, samples_received, beats_dropped);
     $display("core resets %0d, register file resets %0d, AXI bursts %0d of %0d beats, most outstanding %0d",
              core_resets, apb_resets, bursts_accepted, beats_requested, max_outstanding);
-    if (cycle_limit != 0 || read_beat_limit != 0) begin
-      $display("limits: last beat at cycle %0d of %0d, AXI read beats %0d of %0d",
-               finish_cycle, cycle_limit, beats_requested, read_beat_limit);
-    end
     if (figure_done && figure_cycles != 0) begin
       $display("FIGURE samples_per_kcycle %0d", (longint'(figure_samples) * 1000) / longint'(figure_cycles));
     end

@@ -15,7 +15,10 @@ SIM_BENCH := tb/bittern_mc_tb.sv
 SIM_PROBES := tb/bittern_mc_probes.sv
 
 # RUNS
-SIM_TESTS := basic workload warp obmc edges ring errors config resets random footprints holds
+# The errors run plays the config case after its own, to keep sign-off's runs
+# within twelve. The name of a run is that of its first case.
+SIM_TESTS := basic workload warp obmc edges ring errors resets random footprints holds coefs
+SIM_ARGS_errors := +then=config
 SIM_ARGS_resets := +verilator+rand+reset+2 +seed=5
 SIM_ARGS_random := +seed=11
 
@@ -44,7 +47,8 @@ SIM_RUN = start=$$(date +%s%N); \
 	result=FAIL; \
 	if [ "$$verdict" = "BENCH PASS" ] && grep -q '^probes: ' $(SIM_DIR)/$$name.log \
 	  && ! grep -q -e 'BENCH FAIL' -e '%Error' $(SIM_DIR)/$$name.log; then result=pass; fi; \
-	printf '%-10s %-4s %7d ms  %s\n' "$$name" "$$result" "$$milliseconds" \
+	label=$$name$$(echo " $$args" | sed -n 's/.* +then=\([^ ]*\).*/+\1/p'); \
+	printf '%-14s %-4s %7d ms  %s\n' "$$label" "$$result" "$$milliseconds" \
 	  "$$(grep -h -m 1 'BENCH FAIL' $(SIM_DIR)/$$name.log || grep -h -m 1 '^FIGURE cycles' $(SIM_DIR)/$$name.log)"; \
 	[ "$$result" = pass ]
 

@@ -60,18 +60,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=rlast",
+      "+test=rlast +then=basic",
       "+test=workload",
       "+test=warp",
       "+test=obmc",
       "+test=edges",
       "+test=ring",
-      "+test=errors",
-      "+test=config",
+      "+test=errors +then=config",
       "+test=resets +verilator+rand+reset+2 +seed=5",
       "+test=random +seed=11",
       "+test=footprints",
-      "+test=holds"
+      "+test=holds",
+      "+test=coefs"
     ]
   },
   "spec": "doc/plan.rst",

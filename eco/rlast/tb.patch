@@ -1,6 +1,6 @@
 --- a/tb/bittern_mc_tb.sv
 +++ b/tb/bittern_mc_tb.sv
-@@ -40,6 +40,17 @@
+@@ -44,6 +44,17 @@
    // AXI SLAVE
    localparam int unsigned WORKLOAD_AXI_LATENCY = 16;
  
@@ -18,7 +18,7 @@
    // STIMULUS OPS
    localparam logic [7:0] OP_COMMAND = 8'h01;
    localparam logic [7:0] OP_APB_WRITE = 8'h02;
-@@ -190,8 +201,10 @@
+@@ -200,8 +211,10 @@
  
    // RUN STATE
    string       test_name;
@@ -29,7 +29,7 @@
    int unsigned max_cycles;
    int unsigned error_count;
    bit          outputs_judged;                         // the initial reset has acted on clk
-@@ -227,6 +240,7 @@
+@@ -237,6 +250,7 @@
    beat_t        expected[$];
    int unsigned  expected_position[$];                  // beat number within its command, from 1
    int unsigned  command_beats[int unsigned];           // expected beats of each command
@@ -37,7 +37,7 @@
    logic [257:0] memory[logic [39:0]];                  // response code and data of each AXI beat
  
    function automatic bit load_words(input string path);
-@@ -276,7 +290,7 @@
+@@ -286,7 +300,7 @@
      beat_t       beat;
      int unsigned position;
  
@@ -46,7 +46,7 @@
  
      memory_lines = 0;
      if (load_words("tests/cases/frames/mem.hex")) begin
-@@ -322,8 +336,9 @@
+@@ -332,8 +346,9 @@
        command_beats[int'(beat.command)] = position;
      end
  
@@ -57,7 +57,7 @@
    endtask
  
    // COMMAND PROGRESS
-@@ -600,6 +615,9 @@
+@@ -656,6 +671,9 @@
      logic [39:0] address;
      logic [7:0]  length;
      logic [31:0] due;                                  // first cycle its data may return
@@ -67,9 +67,9 @@
    } burst_t;
  
    burst_t       bursts[$];
-@@ -627,6 +645,130 @@
-   assign axi_arready = slave_arready & (rst_n === 1'b1);
-   assign axi_rvalid = slave_rvalid & (rst_n === 1'b1);
+@@ -683,6 +701,130 @@
+   assign axi_arready = (slave_arready & (rst_n === 1'b1)) | offer_axi;
+   assign axi_rvalid = (slave_rvalid & (rst_n === 1'b1)) | offer_axi;
  
 +  // LAST-BEAT FAULT PLAN
 +  // Each fault goes to the first burst of the given length whose number, counted
@@ -198,7 +198,7 @@
    function automatic void choose_axi_profile();
      int unsigned pick;
  
-@@ -654,11 +796,22 @@
+@@ -710,11 +852,22 @@
      end
      burst.address = axi_araddr;
      burst.length = axi_arlen;
@@ -221,7 +221,7 @@
      bursts.push_back(burst);
      bursts_accepted = bursts_accepted + 1;
      beats_requested = beats_requested + int'(axi_arlen) + 1;
-@@ -681,6 +834,9 @@
+@@ -737,6 +890,9 @@
      next_rresp = entry[257:256];
      next_rdata = entry[255:0];
      next_rlast = burst_beat == int'(bursts[0].length);
@@ -231,7 +231,7 @@
    endtask
  
    always begin
-@@ -688,6 +844,12 @@
+@@ -744,6 +900,12 @@
      if (rst_n !== 1'b1) begin
        bursts.delete();
        burst_beat = 0;
@@ -244,7 +244,7 @@
        ar_waiting = 1'b0;
        next_arready = 1'b0;
        next_rvalid = 1'b0;
-@@ -719,14 +881,20 @@
+@@ -775,14 +937,20 @@
        if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
          next_rvalid = 1'b0;
          if (burst_beat == int'(bursts[0].length)) begin
@@ -266,8 +266,8 @@
              && (workload_run || $urandom_range(99) >= rgap_percent)) begin
            choose_read_beat();
          end else begin
-@@ -748,6 +916,9 @@
-         next_arready = $urandom_range(99) < arready_percent;
+@@ -807,6 +975,9 @@
+         next_arready = 1'b0;
        end
      end
 +    if (cut_reached) begin
@@ -276,7 +276,7 @@
  
      @(negedge clk);
      slave_arready = next_arready;
-@@ -760,14 +931,15 @@
+@@ -819,14 +990,15 @@
    // APB MASTER
    logic [31:0] apb_read_data;                          // last completed access
    logic        apb_error;
@@ -296,7 +296,7 @@
      recovering = pclk_cycle - apb_release_pclk <= APB_RECOVERY;
      apb_psel = 1'b1;
      apb_penable = 1'b0;
-@@ -789,12 +961,28 @@
+@@ -848,12 +1020,28 @@
      end else if (waits != 0 && !recovering) begin
        fail($sformatf("APB access to %h took %0d wait states", address, waits));
      end
@@ -327,7 +327,7 @@
      at_pclk_drive = 1'b1;
      at_clk_drive = 1'b0;
    endtask
-@@ -835,6 +1023,90 @@
+@@ -894,6 +1082,90 @@
      end
    endtask
  
@@ -418,78 +418,10 @@
    // COMMAND PORT
    task automatic send_command_beat(input int index, input int unsigned idle, input logic last,
                                     input logic [255:0] data);
-@@ -1181,6 +1453,7 @@
-   int unsigned cycle_limit;                            // 0 when the case sets none
-   int unsigned read_beat_limit;
-   int unsigned finish_cycle;                           // the last expected beat has arrived
-+  int unsigned case_read_beats;                        // beats_requested when the limits are checked
+@@ -1454,6 +1726,92 @@
+     endcase
+   endtask
  
-   // COVERAGE TARGETS
-   // The probes that count against these targets read signals inside the
-@@ -1200,10 +1473,157 @@
-   int unsigned figure_cycles;
-   int unsigned figure_samples;
- 
-+  // OPS
-+  // Fields of an op word: op [319:312], argument [311:256], data [255:0].
-+  task automatic run_op(input int i, output bit ended);
-+    ended = 1'b0;
-+    case (ops[i][319:312])
-+      OP_COMMAND: send_command_beat(int'(ops[i][311:296]), int'(ops[i][287:272]), ops[i][256], ops[i][255:0]);
-+      OP_APB_WRITE: apb_write(ops[i][267:256], ops[i][31:0], ops[i][268]);
-+      OP_APB_READ: apb_read(ops[i][267:256], ops[i][31:0], ops[i][63:32], ops[i][268]);
-+      OP_WAIT: begin
-+        if (ops[i][287:256] != 32'd0) begin
-+          repeat (int'(ops[i][287:256])) @(negedge clk);
-+          at_clk_drive = 1'b1;
-+          at_pclk_drive = 1'b0;
-+        end
-+      end
-+      OP_DRAIN: drain(int'(ops[i][287:256]));
-+      OP_CORE_RESET: begin
-+        if (ops[i][287:280] != 8'd0) begin
-+          core_reset_between_edges(int'(ops[i][271:256]), int'(ops[i][287:280]), int'(ops[i][295:288]));
-+        end else begin
-+          core_reset(int'(ops[i][271:256]), ops[i][272], i + 1 < ops.size() && is_apb_op(ops[i + 1][319:312]));
-+        end
-+      end
-+      OP_APB_RESET: apb_reset(int'(ops[i][271:256]));
-+      OP_POLL: apb_poll(ops[i][267:256], ops[i][31:0], ops[i][63:32]);
-+      OP_FIGURE_START: begin
-+        figure_open = 1'b1;
-+        figure_start_cycle = cycle;
-+        figure_start_samples = samples_received;
-+      end
-+      OP_FIGURE_STOP: begin
-+        if (!figure_open) begin
-+          fail("FIGURE STOP without FIGURE START");
-+        end
-+        figure_open = 1'b0;
-+        figure_done = 1'b1;
-+        figure_cycles = figure_cycles + (cycle - figure_start_cycle);
-+        figure_samples = figure_samples + (samples_received - figure_start_samples);
-+      end
-+      OP_STALL: begin
-+        stall_end = cycle + int'(ops[i][287:256]);
-+        burst_left = int'(ops[i][303:288]);
-+        burst_ready = 1'b0;
-+      end
-+      OP_LIMITS: begin
-+        cycle_limit = int'(ops[i][287:256]);
-+        read_beat_limit = int'(ops[i][31:0]);
-+      end
-+      OP_READ_STALL: begin
-+        read_stall_end = cycle + int'(ops[i][287:256]);
-+      end
-+      OP_COVER: begin
-+        live_target = int'(ops[i][15:0]);
-+        hold_target = int'(ops[i][63:32]);
-+      end
-+      OP_END: ended = 1'b1;
-+      default: fail($sformatf("unknown op %h at stimulus line %0d", ops[i][319:312], i + 1));
-+    endcase
-+  endtask
-+
 +  // REPLAY AFTER A CUT BURST
 +  // The configuration ops of the case and one of its commands are played again
 +  // twice. A core reset cuts the first time short in the middle of a burst, and
@@ -576,26 +508,39 @@
 +    $display("bursts after the cutting reset: %0d to %0d beats", replay_min_beats, replay_max_beats);
 +  endtask
 +
-   // STIMULUS
-   initial begin
-     int          seed;
-     int unsigned waited;
-+    bit          ended;
+   // CASES
+   // A run plays one case, or two in turn when +then names the second. Both
+   // resets are then asserted between them for as long as at time zero, and
+@@ -1470,7 +1828,12 @@
+     test_name = name;
+     workload_run = test_name == "workload";
+     ring_run = test_name == "ring";
++    rlast_run = test_name == "rlast";
++    case_name = rlast_run ? RLAST_CASE : test_name;
+     $display("test %s, clk period %0.4f ns", test_name, clk_period_ns);
++    if (rlast_run) begin
++      print_rlast_plan();
++    end
+   endfunction
  
-     error_count = 0;
-     outputs_judged = 1'b0;
-@@ -1238,6 +1658,7 @@
-     cycle_limit = 0;
-     read_beat_limit = 0;
-     finish_cycle = 0;
-+    case_read_beats = 0;
-     max_outstanding = 0;
-     ar_waiting = 1'b0;
-     ar_held = '0;
-@@ -1260,6 +1681,22 @@
-     report_rise = 1'b0;
-     ready_fall_edge = 0;
-     valid_fall_edge = 0;
+   function automatic void forget_case();
+@@ -1580,6 +1943,12 @@
+     if (mid_resets != 0 && mid_resets_ready == 0) begin
+       fail($sformatf("cmd_ready was low at every one of the %0d resets between edges", mid_resets));
+     end
++
++    // last-beat faults after the case
++    if (rlast_run) begin
++      check_rlast_after_reset();
++      check_rlast_end();
++    end
+   endtask
+ 
+   // STIMULUS
+@@ -1647,6 +2016,22 @@
+     offer_ready = 1'b0;
+     offer_axi = 1'b0;
+     hold_arready = 1'b0;
 +    rlast_run = 1'b0;
 +    bus_stimulus = 1'b0;
 +    bus_checker = 1'b0;
@@ -615,119 +560,3 @@
  
      // resets asserted from time zero
      set_rst_n(1'b0);
-@@ -1294,7 +1731,12 @@
-     void'($value$plusargs("max_cycles=%d", max_cycles));
-     workload_run = test_name == "workload";
-     ring_run = test_name == "ring";
-+    rlast_run = test_name == "rlast";
-+    case_name = rlast_run ? RLAST_CASE : test_name;
-     $display("test %s, clk period %0.4f ns", test_name, clk_period_ns);
-+    if (rlast_run) begin
-+      print_rlast_plan();
-+    end
- 
-     load_case();
- 
-@@ -1314,62 +1756,11 @@
-     core_released = 1'b1;
-     release_resets(1'b1, ops.size() != 0 && is_apb_op(ops[0][319:312]));
- 
--    // Fields of an op word: op [319:312], argument [311:256], data [255:0].
-     foreach (ops[i]) begin
--      case (ops[i][319:312])
--        OP_COMMAND: send_command_beat(int'(ops[i][311:296]), int'(ops[i][287:272]), ops[i][256], ops[i][255:0]);
--        OP_APB_WRITE: apb_write(ops[i][267:256], ops[i][31:0], ops[i][268]);
--        OP_APB_READ: apb_read(ops[i][267:256], ops[i][31:0], ops[i][63:32], ops[i][268]);
--        OP_WAIT: begin
--          if (ops[i][287:256] != 32'd0) begin
--            repeat (int'(ops[i][287:256])) @(negedge clk);
--            at_clk_drive = 1'b1;
--            at_pclk_drive = 1'b0;
--          end
--        end
--        OP_DRAIN: drain(int'(ops[i][287:256]));
--        OP_CORE_RESET: begin
--          if (ops[i][287:280] != 8'd0) begin
--            core_reset_between_edges(int'(ops[i][271:256]), int'(ops[i][287:280]), int'(ops[i][295:288]));
--          end else begin
--            core_reset(int'(ops[i][271:256]), ops[i][272], i + 1 < ops.size() && is_apb_op(ops[i + 1][319:312]));
--          end
--        end
--        OP_APB_RESET: apb_reset(int'(ops[i][271:256]));
--        OP_POLL: apb_poll(ops[i][267:256], ops[i][31:0], ops[i][63:32]);
--        OP_FIGURE_START: begin
--          figure_open = 1'b1;
--          figure_start_cycle = cycle;
--          figure_start_samples = samples_received;
--        end
--        OP_FIGURE_STOP: begin
--          if (!figure_open) begin
--            fail("FIGURE STOP without FIGURE START");
--          end
--          figure_open = 1'b0;
--          figure_done = 1'b1;
--          figure_cycles = figure_cycles + (cycle - figure_start_cycle);
--          figure_samples = figure_samples + (samples_received - figure_start_samples);
--        end
--        OP_STALL: begin
--          stall_end = cycle + int'(ops[i][287:256]);
--          burst_left = int'(ops[i][303:288]);
--          burst_ready = 1'b0;
--        end
--        OP_LIMITS: begin
--          cycle_limit = int'(ops[i][287:256]);
--          read_beat_limit = int'(ops[i][31:0]);
--        end
--        OP_READ_STALL: begin
--          read_stall_end = cycle + int'(ops[i][287:256]);
--        end
--        OP_COVER: begin
--          live_target = int'(ops[i][15:0]);
--          hold_target = int'(ops[i][63:32]);
--        end
--        OP_END: break;
--        default: fail($sformatf("unknown op %h at stimulus line %0d", ops[i][319:312], i + 1));
--      endcase
-+      run_op(i, ended);
-+      if (ended) begin
-+        break;
-+      end
-     end
- 
-     // every expected beat, then a quiet spell
-@@ -1397,11 +1788,12 @@
-     end
- 
-     // limits
-+    case_read_beats = beats_requested;
-     if (cycle_limit != 0 && finish_cycle > cycle_limit) begin
-       fail($sformatf("the last beat arrived at cycle %0d, the limit is %0d", finish_cycle, cycle_limit));
-     end
--    if (read_beat_limit != 0 && beats_requested > read_beat_limit) begin
--      fail($sformatf("%0d AXI read beats requested, the limit is %0d", beats_requested, read_beat_limit));
-+    if (read_beat_limit != 0 && case_read_beats > read_beat_limit) begin
-+      fail($sformatf("%0d AXI read beats requested, the limit is %0d", case_read_beats, read_beat_limit));
-     end
- 
-     // resets between edges
-@@ -1409,13 +1801,19 @@
-       fail($sformatf("cmd_ready was low at every one of the %0d resets between edges", mid_resets));
-     end
- 
-+    // last-beat faults after the case
-+    if (rlast_run) begin
-+      check_rlast_after_reset();
-+      check_rlast_end();
-+    end
-+
-     $display("cycles %0d, commands %0d, beats %0d, samples %0d, beats dropped by reset %0d",
-              cycle, commands_sent, beats_received, samples_received, beats_dropped);
-     $display("core resets %0d, register file resets %0d, AXI bursts %0d of %0d beats, most outstanding %0d",
-              core_resets, apb_resets, bursts_accepted, beats_requested, max_outstanding);
-     if (cycle_limit != 0 || read_beat_limit != 0) begin
-       $display("limits: last beat at cycle %0d of %0d, AXI read beats %0d of %0d",
--               finish_cycle, cycle_limit, beats_requested, read_beat_limit);
-+               finish_cycle, cycle_limit, case_read_beats, read_beat_limit);
-     end
-     if (figure_done && figure_cycles != 0) begin
-       $display("FIGURE samples_per_kcycle %0d", (longint'(figure_samples) * 1000) / longint'(figure_cycles));

@@ -61,7 +61,32 @@ puts $report "before_setup_wns_ps [format %.1f $setup]"
 puts $report "before_hold_wns_ps [format %.1f $hold]"
 puts $report "before_electrical $electrical"
 
-if {$setup >= 0 && $hold >= $hold_floor && $electrical == 0 && [llength $surplus] == 0} {
+# PORT REGISTERS ON DEEP SKEW
+# Sign-off holds the registers at the ports to 5% of the period around
+# their mean clock arrival. A lane register that ends a scan chain and sits
+# behind more than one skew buffer (LANE_SKEW_BUFFERS) was 37 ps late, so it
+# moves to the output of the first buffer of its chain.
+proc drives_port {net {levels 4}} {
+  if {$net eq "NULL"} { return 0 }
+  if {[llength [$net getBTerms]]} { return 1 }
+  if {$levels == 0} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+    if {[drives_port [[[$iterm getInst] findITerm Y] getNet] [expr {$levels - 1}]]} { return 1 }
+  }
+  return 0
+}
+set early {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL" || ![regexp {^clk_lane_skew[0-9]+_[0-9]+$} [$clock_net getName]]} continue
+  set si_net [[$inst findITerm SI] getNet]
+  if {![drives_port [[$inst findITerm QN] getNet]] && ($si_net eq "NULL" || [llength [$si_net getBTerms]] == 0)} continue
+  lappend early $inst
+}
+
+if {$setup >= 0 && $hold >= $hold_floor && $electrical == 0 && [llength $surplus] == 0 && [llength $early] == 0} {
   puts $report "changed 0"
   close $report
   puts "eco: nothing to mend"
@@ -79,6 +104,20 @@ if {[llength $surplus]} {
   remove_buffers {*}$surplus
   puts $report "sram_hold_cells_removed [llength $surplus]"
   puts "eco: [llength $surplus] surplus hold cells at SRAM inputs taken out"
+}
+foreach inst $early {
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  while {[regexp {^clk_lane_skew[0-9]+_[0-9]+$} [$net getName]]} {
+    set driver [input_driver $net]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+  puts "eco: [$inst getName] moved to [$net getName]"
+}
+if {[llength $early]} {
+  puts $report "port_registers_moved [llength $early]"
 }
 if {$electrical} {
   repair_design

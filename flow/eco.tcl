@@ -105,19 +105,39 @@ if {[llength $surplus]} {
   puts $report "sram_hold_cells_removed [llength $surplus]"
   puts "eco: [llength $surplus] surplus hold cells at SRAM inputs taken out"
 }
+# Sign-off also counted a neighbour of the register that ends the chain, on
+# the same clock net, so every register of that net moves, and the buffers
+# that it leaves without load come out.
+set moved 0
+set deep_nets {}
 foreach inst $early {
-  set clock_pin [$inst findITerm CLK]
-  set net [$clock_pin getNet]
+  set net_name [[[$inst findITerm CLK] getNet] getName]
+  if {$net_name ni $deep_nets} { lappend deep_nets $net_name }
+}
+foreach net_name $deep_nets {
+  set deep [$block findNet $net_name]
+  set net $deep
+  set buffers {}
   while {[regexp {^clk_lane_skew[0-9]+_[0-9]+$} [$net getName]]} {
     set driver [input_driver $net]
+    lappend buffers [$driver getInst]
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  $clock_pin disconnect
-  $clock_pin connect $net
-  puts "eco: [$inst getName] moved to [$net getName]"
+  foreach clock_pin [$deep getITerms] {
+    if {![$clock_pin isInputSignal]} continue
+    $clock_pin disconnect
+    $clock_pin connect $net
+    incr moved
+  }
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  puts "eco: the registers of $net_name moved to [$net getName]"
 }
 if {[llength $early]} {
-  puts $report "port_registers_moved [llength $early]"
+  puts $report "port_registers_moved $moved"
 }
 if {$electrical} {
   repair_design

@@ -434,7 +434,7 @@ ci:
 # stays within 30 minutes. Each flow's own steps stay one at a time, since
 # the ORFS stages of one work folder must not run side by side.
 ci-bench:
-	signoff run $(RLAST_CONFIG) --only lock,design,bench,mutants,coverage -j 4
+	signoff run $(RLAST_CONFIG) --only lock,design,bench,mutants,coverage -j 6
 	$(MAKE) VARIANT=2l ci-variant-bench
 
 ci-flow:

@@ -31,8 +31,12 @@ committed = "views/bittern_mc.lef"
 built = "build/flow/handoff/bittern_mc.lef"
 
 [[rebuilt]]
-committed = "views/bittern_mc_*.lib"
-built = "build/flow/handoff/bittern_mc_*.lib"
+committed = "views/bittern_mc_ss.lib"
+built = "build/flow/handoff/bittern_mc_ss.lib"
+
+[[rebuilt]]
+committed = "views/bittern_mc_ff.lib"
+built = "build/flow/handoff/bittern_mc_ff.lib"
 
 [[mode]]
 name = "func"

@@ -40,7 +40,7 @@ include tools/views.mk
 
 .PHONY: all variant-src synth synth-lanes2 floorplan place cts route final eco views ci signoff signoff-early \
         reports report-timing reports-test check-route check-route-test \
-        check-place check-place-test check-outline check-outline-test check-floorplan check-floorplan-test equiv run-signoff signoff-product ci-bench ci-flow ci-2l ci-variant ci-variant-bench clean FORCE
+        check-place check-place-test check-outline check-outline-test check-floorplan check-floorplan-test equiv run-signoff signoff-product ci-bench ci-flow ci-2l ci-variant ci-variant-bench check-eco clean FORCE
 
 all: place views
 
@@ -453,6 +453,16 @@ ci-flow:
 ci-2l:
 	$(MAKE) -j1 VARIANT=2l ci-variant
 
+# The derivative keeps the D nets of its s07 registers out of hold repair
+# until the ECO round, so its route stage may miss hold by a few ps. CI
+# takes it through the ECO round and judges the layout after it, with the
+# route stage's overflow and router violations.
+check-eco: $(ECO_DEF)
+	awk '/^changed 1/ { changed = 1 } { value[$$1] = $$2 } END { prefix = changed ? "after_" : "before_"; \
+	  print "setup_wns_ps", value[prefix "setup_wns_ps"]; print "hold_wns_ps", value[prefix "hold_wns_ps"] }' \
+	  $(ECO_DIR)/eco.txt > $(ECO_DIR)/timing.txt
+	$(PYTHON) flow/check_route.py $(ECO_DIR)/timing.txt $(BUILD)/route/route_summary.txt signoff/pending
+
 ci-variant-bench: $(SIGNOFF_SRC)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4
 
@@ -463,7 +473,7 @@ ci-variant:
 	$(MAKE) -j1 check-place
 	$(MAKE) -j1 check-floorplan
 	$(MAKE) -j1 signoff-early
-	$(MAKE) -j1 check-route
+	$(MAKE) -j1 check-eco
 	$(MAKE) -j1 equiv
 
 clean:

@@ -683,6 +683,19 @@ The three that survive in both are the ``valid_s14``, ``bank_rows`` and
 ``warp_code`` changes of the table above, none of which any port can show.
 No new survivor came up.
 
+BITTERN-MC-2L
+-------------
+
+The derivative's configuration draws its own mutants from its patched RTL.
+Its sign-off (run r11) caught 96.7% of them (29 of 30) and 90% of the
+control mutants (18 of 20), with 100% of lines and branches covered. The
+survivors are the reset value of ``valid_s14`` in ``bmc_obmc`` and, among
+the control mutants, bit 2 of ``bank_rows`` in reset, both without a port
+effect as above, and ``valid_s16`` stuck at 1 in ``take_if_held`` of
+``bmc_out``. That one was caught at 4 lanes by the ``ring`` run (a gap in
+the beats after a stall). We have not built it by hand at 2 lanes, so its
+effect there is not known, and it is open.
+
 Known gaps
 ----------
 

@@ -125,6 +125,39 @@ router's and the deck's markers.
      - 19,812
      - 67.4%
      - 113,286
+   * - r09 (bench round, 1.1 layout rebuilt, sign-off)
+     - 48b83a9cd3c8 (patched)
+     - GDS
+     - +47.0
+     - 0.0
+     - +4.7
+     - 0
+     - 0
+     - 19,812
+     - 67.4%
+     - 113,286
+   * - r10 (BITTERN-MC-2L, first layout, own reports)
+     - 2-lane patched
+     - GDS
+     - +11.2
+     - 0.0
+     - +9.7
+     - 0
+     - 0
+     - 16,709
+     - 68.1%
+     - 95,355
+   * - r11 (BITTERN-MC-2L, sign-off)
+     - 2-lane patched
+     - GDS
+     - +9.7
+     - 0.0
+     - +9.6
+     - 0
+     - 0
+     - 16,709
+     - 68.5%
+     - 95,357
 
 Records:
 
@@ -154,3 +187,11 @@ Records:
   the 1.0 stage digests of a clean build, the cause of the difference
   between sign-off's timer and ours, and the release run;
   ``r08_stage_report.txt`` is that build's stage report.
+* ``r09_bench_survivors.rst``: the bench round of release 1.1: the mutation
+  survivors built by hand, the new checks, the merged runs and the mutant
+  figures before and after.
+* ``r10_two_lanes.rst``: BITTERN-MC-2L from trial synthesis to a closed
+  layout: the outline check and the runs that set its tree and repair
+  settings.
+* ``r11_two_lanes_signoff.rst``: the derivative's sign-off runs, the port
+  skew miss of the first and its fix, and the recorded run.

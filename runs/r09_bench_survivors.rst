@@ -90,4 +90,22 @@ The bench's twelve runs took 25.0 s together for 1.0 and 32.0 s for 1.1 on
 a loaded machine (``make sim``, ``make rlast-sim``); sign-off measured 28.6
 and 27.7 s, under its 40 s.
 
-What was not run: the gate-level bench of the new runs outside sign-off.
+Sign-off
+--------
+
+``make signoff-product SIGNOFF_ARGS=--record`` at commit ``76169bb`` ended
+with ``SIGNOFF PASS bittern_mc-rlast: 30 passed; not applicable: antenna,
+levels, faults, record`` and ``signoff: bittern_mc: every step passed``.
+Its figures equal those of r08 (setup +47.0 ps at SS, hold +4.7 ps at FF,
+stage spread 69.9 ps), with mutants 93.3% and control 95%, and the bench's
+twelve runs took 32.6 s. Every 1.0 and 1.1 stage digest was "as expected".
+The hand-off manifest equals r08's apart from the stage report and the
+GDS, whose bytes differ in its time stamps only (its digest, which leaves
+them out, is r08's). The first run of this round failed only its rebuilt
+check, because the pattern ``views/bittern_mc_*.lib`` of the 1.1
+configuration matched the derivative's views too; the configuration now
+names the two files.
+
+What was not run: ``make signoff`` as one call from a clean checkout; the
+product steps ran on the session's build, whose 4-lane stages had been
+rebuilt from the floorplan with the committed scripts.

@@ -29,3 +29,18 @@ bittern_mc-rlast,setup_slack_ns,0.04704
 bittern_mc-rlast,synth_cells,103915
 bittern_mc-rlast,timed_endpoints,115548
 bittern_mc-rlast,wire_length_um,1.16313e+06
+bittern_mc_2l,bench_cycles,65463
+bittern_mc_2l,bench_samples_per_kcycle,1240
+bittern_mc_2l,cell_area_um2,16708.7
+bittern_mc_2l,core_area_um2,57554.4
+bittern_mc_2l,die_area_um2,59703.4
+bittern_mc_2l,excepted_endpoints,1774
+bittern_mc_2l,exceptions,13
+bittern_mc_2l,hold_slack_ns,0.009635
+bittern_mc_2l,max_delays_ns,0.7407
+bittern_mc_2l,period_ns,0.7407
+bittern_mc_2l,power_mw,163.223
+bittern_mc_2l,setup_slack_ns,0.009705
+bittern_mc_2l,synth_cells,82043
+bittern_mc_2l,timed_endpoints,105028
+bittern_mc_2l,wire_length_um,1.02045e+06

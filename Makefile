@@ -393,10 +393,25 @@ signoff-product: $(LAYOUT_DEF)
 	if [ -n "$$failed" ]; then echo "signoff: $(VIEW): FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: $(VIEW): every step passed"
 
+# The two products build and sign off side by side in folders of their own,
+# each with its log in build/. Both together stay within the machine's memory.
+SIGNOFF_PRODUCTS := $(if $(VARIANT),$(VARIANT),1.1 2l)
+
 signoff:
-	@failed=""; \
-	$(MAKE) signoff-product || failed="$$failed $(VIEW)"; \
-	$(if $(VARIANT),,$(MAKE) VARIANT=2l signoff-product || failed="$$failed bittern_mc_2l";) \
+	@mkdir -p build; \
+	pids=""; \
+	for product in $(SIGNOFF_PRODUCTS); do \
+	  if [ $$product = 1.1 ]; then variant=""; else variant=$$product; fi; \
+	  echo "signoff: product $$product, log build/signoff_$$product.log"; \
+	  $(MAKE) VARIANT=$$variant signoff-product > build/signoff_$$product.log 2>&1 & pids="$$pids $$!:$$product"; \
+	done; \
+	failed=""; \
+	for entry in $$pids; do \
+	  wait $${entry%%:*} || failed="$$failed $${entry#*:}"; \
+	done; \
+	for product in $(SIGNOFF_PRODUCTS); do \
+	  grep -E '^(signoff: |SIGNOFF )' build/signoff_$$product.log; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every step of every product passed"
 

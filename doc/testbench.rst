@@ -94,6 +94,12 @@ beats. The ``resets`` run uses it to keep a beat waiting at the port through
 a core reset, and the ``ring`` run to see the beats that piled up during a
 stall leave back to back.
 
+A stall op can also give a number of samples. ``pred_ready`` is then held
+high from the op until the port has taken that many more samples, and the
+stall starts at the falling edge after the beat that completes them, so it
+always begins between two beats at the port. Samples are counted rather than
+port beats, so that a case means the same at 2 and at 4 lanes.
+
 .. list-table::
    :header-rows: 1
 
@@ -146,6 +152,8 @@ Prediction port:
   held high. The beats were launched long before, so by the latency rule of
   the interface note each one loads at the edge that takes the one ahead of
   it.
+* A stall op that waits for samples must have started by the end of the
+  case.
 * ``pred_valid`` must not rise when no beat is outstanding, nor for a
   command whose last beat has not been accepted yet. After the last
   expected beat the bench waits 500 cycles for anything further.
@@ -264,7 +272,9 @@ The other lane-dependent parts:
 * The beats of a stall op are beats of the case. When ``pred_ready`` rises
   after the stall, the bench turns them into the beats at the port of as
   many beats of the case, starting from the one at the port. The 8 beats of
-  the two stalls of the ``ring`` case become 16 at 2 lanes.
+  the first two stalls of the ``ring`` case become 16 at 2 lanes. The two
+  stalls after 2 samples begin once fields 1:0 of a block's first beat have
+  been taken, so their 8 beats become 15.
 * Beats dropped by a reset are counted at the port.
 * The samples of the throughput figure are counted from ``pred_strb``, so
   the figure has the same units at both lane counts. The goal is at least
@@ -356,11 +366,11 @@ At 4 lanes the figure is 2331 and the last beat comes at cycle 35071 of
      - 16
      - 2.1 s
    * - ring
-     - 43425
-     - 78148
+     - 46057
+     - 80861
      - 91
      - 16
-     - 3.6 s
+     - 3.5 s
    * - errors
      - 22602
      - 23236
@@ -416,7 +426,9 @@ smaller, which makes up for the extra cycles.
 ``rd_hold`` fires more often at 2 lanes, because a 16-wide row takes 8 reads
 on one row bank, so a waiting fill reaches its 8 cycles inside the plane as
 well. The ``holds`` run has 145 cycles of it against its target of 20. The
-two stalls of the ``ring`` case kept the port busy for their 16 beats.
+four stalls of the ``ring`` case kept the port busy for their 16 and 15
+beats. The ``ring`` row is from a later run, after the case gained its two
+stalls after 2 samples.
 
 Port gates in reset
 -------------------
@@ -618,7 +630,9 @@ cases (``errors+config``).
    * - ``+test=edges``
      -
    * - ``+test=ring``
-     - long ``pred_ready`` stalls of 1000 to 6000 cycles
+     - long ``pred_ready`` stalls of 1000 to 6000 cycles. The case's own
+       stalls are of 4000 cycles before the first beat of two small OBMC
+       blocks, and of 1000 cycles after the first 2 samples of two more
    * - ``+test=errors +then=config``
      - SLVERR and DECERR responses from the case's memory flags, then the
        ``config`` case (see Runs of two cases)
@@ -1048,9 +1062,20 @@ them. When ``bmc_out`` does not move a beat up behind the waiting one, and
 the RTL latency assertion is taken out, the ring run stops with ``gap in the
 beats after a stall, 7 of them still to come``.
 
+At 2 lanes the same change passed the ring run while its stalls all started
+before the first beat of a block. The two halves of that beat arrive back
+to back, so the register behind the port is full when the stall begins and
+never has to be refilled while a beat waits. The stalls after the first 2
+samples leave the second half waiting at the port with that register empty.
+With them the ring run stops at 2 lanes with ``gap in the beats after a
+stall, 14 of them still to come``. At 4 lanes the first stall already stops
+it as before, and on a copy of the case without the first two stalls the
+first stall after 2 samples stops it with ``7 of them still to come``.
+
 The checks that came with the resets between edges, the register file's
-test-mode release and the coverage targets were seen to fail on copies of
-the RTL or of a case in a scratch folder, with ``rtl/`` left as it is.
+test-mode release, the coverage targets and the stalls after a number of
+samples were seen to fail on copies of the RTL or of a case in a scratch
+folder, with ``rtl/`` left as it is.
 
 .. list-table::
    :header-rows: 1
@@ -1082,6 +1107,8 @@ the RTL or of a case in a scratch folder, with ``rtl/`` left as it is.
    * - the ``footprints`` case with its target raised from 16 to 17 live
        footprints, likewise
      - ``live footprints peaked at 16, the case needs 17``
+   * - the ``ring`` case with its last stall waiting for 65535 samples
+     - ``a stall op still waits for 65407 samples at the end of the case``
 
 The checks at 2 lanes were seen to fail on copies of the 1.1 RTL in a
 scratch folder. Every run of the 1.1 set fails on the first copy, on the

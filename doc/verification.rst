@@ -161,7 +161,10 @@ in order by one stimulus thread.
      - stall
      - ``pred_ready`` is held low for arg[31:0] ``clk`` cycles from the op,
        while the next ops go on. Then it is held high until arg[47:32]
-       beats have arrived, which must come in consecutive cycles
+       beats have arrived, which must come in consecutive cycles. A nonzero
+       data[31:0] holds ``pred_ready`` high from the op until that many more
+       samples have been taken at the port, and the stall starts after the
+       beat that completes them
    * - 0x0C
      - limits
      - the last expected beat must arrive by ``clk`` cycle arg[31:0] of the
@@ -287,10 +290,11 @@ estimates for sizing the runs, not measurements.
        part with eight neighbors on other references, compound order, idle
        gaps (the testbench holds ``pred_ready`` low for long stretches),
        OBMC blocks whose first beat waits through a stall with no beat
-       behind it yet
-     - 124
-     - 45,488
-     - 18,000
+       behind it yet, and two more such blocks stalled once their first 2
+       samples are taken
+     - 126
+     - 45,680
+     - 18,100
    * - ``errors``
      - every command error, every malformed tile header, well-formed
        unusual tiles (``k`` = 1, 10 and 11, longer codes than needed, raw
@@ -391,8 +395,8 @@ must update them.
      - 5,472
      - 5,745
    * - ``ring``
-     - 7,140
-     - 7,497
+     - 7,206
+     - 7,566
    * - ``errors``
      - 1,059
      - 1,111
@@ -692,9 +696,20 @@ control mutants (18 of 20), with 100% of lines and branches covered. The
 survivors are the reset value of ``valid_s14`` in ``bmc_obmc`` and, among
 the control mutants, bit 2 of ``bank_rows`` in reset, both without a port
 effect as above, and ``valid_s16`` stuck at 1 in ``take_if_held`` of
-``bmc_out``. That one was caught at 4 lanes by the ``ring`` run (a gap in
-the beats after a stall). We have not built it by hand at 2 lanes, so its
-effect there is not known, and it is open.
+``bmc_out``.
+
+We built the ``valid_s16`` mutant by hand at 2 lanes, in a copy of the
+patched RTL with the latency assertion taken out, as the mutation check
+leaves it out. While a beat waits at the port, the s16 register behind it
+is not refilled from the buffer, so when ``pred_ready`` rises a gap of one
+cycle follows the waiting beat although beats are queued. The ``ring`` run
+passed with it, because all its stalls began before the first beat of a
+block, whose two halves arrive back to back and fill s16 in time. The
+``ring`` case now also stalls two more such OBMC blocks once their first 2
+samples are taken, and the ``ring`` run fails with ``gap in the beats after
+a stall, 14 of them still to come`` at 2 lanes. It fails at 4 lanes too.
+The mutation check's own draw still has to confirm this in the next
+sign-off run.
 
 Known gaps
 ----------

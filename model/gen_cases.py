@@ -261,10 +261,12 @@ class Case:
         write_expect(os.path.join(directory, "expect.hex"), self.session.expected)
 
 
-def stall(session, cycles, beats=0):
+def stall(session, cycles, beats=0, after=0):
     """Holds pred_ready low for the given clk cycles while the ops go on, and then
-    high until the given number of beats has arrived back to back."""
-    session.op(OP_STALL, cycles | (beats << 32))
+    high until the given number of beats has arrived back to back. With after, the
+    stall starts only once that many more samples have been taken at the port, with
+    pred_ready held high until then."""
+    session.op(OP_STALL, cycles | (beats << 32), after)
 
 
 def read_stall(session, cycles):
@@ -693,13 +695,18 @@ def case_ring(case):
     # The first beat of each block waits through a stall with no beat behind it yet,
     # because the left neighbor takes every other column group of the own pass. The
     # beats that pile up behind it must follow it back to back when the stall ends.
-    for height in (8, 16):
-        command = case.obmc(0, 8, height, x=96, y=48, above=False, reach=8)
-        command.left = [Neighbor(1, command.ref0, 1, 2, 0, height // 4 - 1, command.mv0_row + 5,
-                                 command.mv0_col - 11)] + [Neighbor() for _ in range(3)]
-        stall(session, 4000, beats=8)
-        case.send(command)
-        session.drain()
+    # The second round stalls once the first 2 samples are taken. At 2 lanes the
+    # first beat's two halves arrive back to back, so only this round finds the
+    # register behind the port empty when the next beat arrives. Its blocks are
+    # done long before 1000 cycles, so a shorter stall serves.
+    for after, cycles in ((0, 4000), (2, 1000)):
+        for height in (8, 16):
+            command = case.obmc(0, 8, height, x=96, y=48, above=False, reach=8)
+            command.left = [Neighbor(1, command.ref0, 1, 2, 0, height // 4 - 1, command.mv0_row + 5,
+                                     command.mv0_col - 11)] + [Neighbor() for _ in range(3)]
+            stall(session, cycles, beats=8, after=after)
+            case.send(command)
+            session.drain()
     session.check_status()
 
 
@@ -1479,7 +1486,7 @@ CASES = [
 # Runs with resets have none, because a reset cuts fetches short at points that
 # depend on the testbench's random timing.
 MEASURED_READ_BEATS = {"basic": 6681, "workload": 13605, "warp": 4020, "obmc": 8427,
-                       "edges": 5472, "ring": 7140, "errors": 1059, "config": 1998,
+                       "edges": 5472, "ring": 7206, "errors": 1059, "config": 1998,
                        "random": 7029}
 MEASURED_LAST_BEAT = {"workload": 35071}
 LIMIT_MARGIN = 1.05

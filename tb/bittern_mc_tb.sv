@@ -373,6 +373,9 @@ module bittern_mc_tb;
   int unsigned stall_end;                              // a STALL op holds pred_ready low until this cycle
   int unsigned burst_left;                             // beats that must then follow back to back
   bit          burst_ready;                            // pred_ready is held high for them
+  bit          stall_armed;                            // the stall waits for samples to be taken first
+  int unsigned stall_samples;                          // samples_received that starts it
+  int unsigned stall_cycles;
 
   function automatic int unsigned popcount4(input logic [3:0] bits);
     return int'(bits[0]) + int'(bits[1]) + int'(bits[2]) + int'(bits[3]);
@@ -712,10 +715,20 @@ module bittern_mc_tb;
     end
   endfunction
 
+  // A stall after a number of samples holds pred_ready high until the port
+  // has taken them, and starts on the falling edge after the beat that
+  // completes them, so it begins between two beats.
   always begin
     @(negedge clk);
+    if (stall_armed && samples_received >= stall_samples) begin
+      stall_armed = 1'b0;
+      stall_end = cycle + stall_cycles;
+      $display("cycle %0d: pred_ready low for %0d cycles after sample %0d", cycle, stall_cycles, samples_received);
+    end
     if (offer_ready && ((rst_n === 1'b0 && reset_edges >= PORT_CLOSE_EDGES)
                         || (rst_n === 1'b1 && reset_edges < PORT_OPEN_EDGES))) begin
+      pred_ready = 1'b1;
+    end else if (stall_armed) begin
       pred_ready = 1'b1;
     end else if (cycle < stall_end) begin
       pred_ready = 1'b0;
@@ -1525,7 +1538,10 @@ module bittern_mc_tb;
         figure_samples = figure_samples + (samples_received - figure_start_samples);
       end
       OP_STALL: begin
-        stall_end = cycle + int'(ops[i][287:256]);
+        stall_armed = ops[i][31:0] != 32'd0;
+        stall_samples = samples_received + int'(ops[i][31:0]);
+        stall_cycles = int'(ops[i][287:256]);
+        stall_end = stall_armed ? cycle : cycle + stall_cycles;
         burst_left = int'(ops[i][303:288]);
         burst_ready = 1'b0;
       end
@@ -1579,6 +1595,7 @@ module bittern_mc_tb;
     stall_end = 0;
     burst_left = 0;
     burst_ready = 1'b0;
+    stall_armed = 1'b0;
     read_stall_end = 0;
     cycle_limit = 0;
     read_beat_limit = 0;
@@ -1642,6 +1659,13 @@ module bittern_mc_tb;
     finish_cycle = cycle;
     repeat (END_QUIET_CYCLES) @(clk_sample);
     case_read_beats = beats_requested - case_start_beats;
+
+    // stalls that never started
+    if (stall_armed) begin
+      fail($sformatf("a stall op still waits for %0d samples at the end of the case",
+                     stall_samples - samples_received));
+      stall_armed = 1'b0;
+    end
 
     // port gates and test mode release
     if (test_name == "resets") begin
@@ -1709,6 +1733,9 @@ module bittern_mc_tb;
     stall_end = 0;
     burst_left = 0;
     burst_ready = 1'b0;
+    stall_armed = 1'b0;
+    stall_samples = 0;
+    stall_cycles = 0;
     cycle_limit = 0;
     read_beat_limit = 0;
     finish_cycle = 0;

@@ -57,7 +57,7 @@
    endtask
  
    // COMMAND PROGRESS
-@@ -747,6 +762,9 @@
+@@ -760,6 +775,9 @@
      logic [39:0] address;
      logic [7:0]  length;
      logic [31:0] due;                                  // first cycle its data may return
@@ -67,7 +67,7 @@
    } burst_t;
  
    burst_t       bursts[$];
-@@ -774,6 +792,130 @@
+@@ -787,6 +805,130 @@
    assign axi_arready = (slave_arready & (rst_n === 1'b1)) | offer_axi;
    assign axi_rvalid = (slave_rvalid & (rst_n === 1'b1)) | offer_axi;
  
@@ -198,7 +198,7 @@
    function automatic void choose_axi_profile();
      int unsigned pick;
  
-@@ -801,11 +943,22 @@
+@@ -814,11 +956,22 @@
      end
      burst.address = axi_araddr;
      burst.length = axi_arlen;
@@ -221,7 +221,7 @@
      bursts.push_back(burst);
      bursts_accepted = bursts_accepted + 1;
      beats_requested = beats_requested + int'(axi_arlen) + 1;
-@@ -828,6 +981,9 @@
+@@ -841,6 +994,9 @@
      next_rresp = entry[257:256];
      next_rdata = entry[255:0];
      next_rlast = burst_beat == int'(bursts[0].length);
@@ -231,7 +231,7 @@
    endtask
  
    always begin
-@@ -835,6 +991,12 @@
+@@ -848,6 +1004,12 @@
      if (rst_n !== 1'b1) begin
        bursts.delete();
        burst_beat = 0;
@@ -244,7 +244,7 @@
        ar_waiting = 1'b0;
        next_arready = 1'b0;
        next_rvalid = 1'b0;
-@@ -866,14 +1028,20 @@
+@@ -879,14 +1041,20 @@
        if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
          next_rvalid = 1'b0;
          if (burst_beat == int'(bursts[0].length)) begin
@@ -266,7 +266,7 @@
              && (workload_run || $urandom_range(99) >= rgap_percent)) begin
            choose_read_beat();
          end else begin
-@@ -898,6 +1066,9 @@
+@@ -911,6 +1079,9 @@
          next_arready = 1'b0;
        end
      end
@@ -276,7 +276,7 @@
  
      @(negedge clk);
      slave_arready = next_arready;
-@@ -910,14 +1081,15 @@
+@@ -923,14 +1094,15 @@
    // APB MASTER
    logic [31:0] apb_read_data;                          // last completed access
    logic        apb_error;
@@ -296,7 +296,7 @@
      recovering = pclk_cycle - apb_release_pclk <= APB_RECOVERY;
      apb_psel = 1'b1;
      apb_penable = 1'b0;
-@@ -939,12 +1111,28 @@
+@@ -952,12 +1124,28 @@
      end else if (waits != 0 && !recovering) begin
        fail($sformatf("APB access to %h took %0d wait states", address, waits));
      end
@@ -327,7 +327,7 @@
      at_pclk_drive = 1'b1;
      at_clk_drive = 1'b0;
    endtask
-@@ -985,6 +1173,90 @@
+@@ -998,6 +1186,90 @@
      end
    endtask
  
@@ -418,7 +418,7 @@
    // COMMAND PORT
    task automatic send_command_beat(input int index, input int unsigned idle, input logic last,
                                     input logic [255:0] data);
-@@ -1545,6 +1817,92 @@
+@@ -1561,6 +1833,92 @@
      endcase
    endtask
  
@@ -511,7 +511,7 @@
    // CASES
    // A run plays one case, or two in turn when +then names the second. Both
    // resets are then asserted between them for as long as at time zero, and
-@@ -1561,7 +1919,12 @@
+@@ -1577,7 +1935,12 @@
      test_name = name;
      workload_run = test_name == "workload";
      ring_run = test_name == "ring";
@@ -524,7 +524,7 @@
    endfunction
  
    function automatic void forget_case();
-@@ -1672,6 +2035,12 @@
+@@ -1696,6 +2059,12 @@
      if (mid_resets != 0 && mid_resets_ready == 0) begin
        fail($sformatf("cmd_ready was low at every one of the %0d resets between edges", mid_resets));
      end
@@ -537,7 +537,7 @@
    endtask
  
    // STIMULUS
-@@ -1740,6 +2109,22 @@
+@@ -1767,6 +2136,22 @@
      offer_ready = 1'b0;
      offer_axi = 1'b0;
      hold_arready = 1'b0;

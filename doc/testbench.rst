@@ -420,7 +420,9 @@ and drop it (11552 samples delivered against 12144). Its test-mode releases
 take 5 and 2 ``clk`` cycles and 4 and 1 ``pclk`` cycles, as at 4 lanes. On a
 shared machine the thirteen runs took 26.6 to 29.5 s together at 2 lanes and
 28.2 to 32.8 s at 4 lanes, and the twelve of the 1.1 sign-off set about 2 s
-less, under the 40 s that sign-off allows. A Verilator model of 2 lanes is
+less, under the 40 s that sign-off allows. In the sign-off of run r12,
+with the ``ring`` case's later stalls, the twelve runs took 30.7 s at 2
+lanes and 28.2 s at 4 lanes. A Verilator model of 2 lanes is
 smaller, which makes up for the extra cycles.
 
 ``rd_hold`` fires more often at 2 lanes, because a 16-wide row takes 8 reads

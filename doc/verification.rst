@@ -691,12 +691,13 @@ BITTERN-MC-2L
 -------------
 
 The derivative's configuration draws its own mutants from its patched RTL.
-Its sign-off (run r11) caught 96.7% of them (29 of 30) and 90% of the
+Its sign-off in run r11 caught 96.7% of them (29 of 30) and 90% of the
 control mutants (18 of 20), with 100% of lines and branches covered. The
-survivors are the reset value of ``valid_s14`` in ``bmc_obmc`` and, among
+survivors were the reset value of ``valid_s14`` in ``bmc_obmc`` and, among
 the control mutants, bit 2 of ``bank_rows`` in reset, both without a port
 effect as above, and ``valid_s16`` stuck at 1 in ``take_if_held`` of
-``bmc_out``.
+``bmc_out``. With the ``ring`` stalls below, the sign-off of run r12 caught
+96.7% and 95% (19 of 20), and only the first two survive.
 
 We built the ``valid_s16`` mutant by hand at 2 lanes, in a copy of the
 patched RTL with the latency assertion taken out, as the mutation check
@@ -708,8 +709,7 @@ block, whose two halves arrive back to back and fill s16 in time. The
 ``ring`` case now also stalls two more such OBMC blocks once their first 2
 samples are taken, and the ``ring`` run fails with ``gap in the beats after
 a stall, 14 of them still to come`` at 2 lanes. It fails at 4 lanes too.
-The mutation check's own draw still has to confirm this in the next
-sign-off run.
+The mutation check of run r12 caught it in the derivative's draw.
 
 Known gaps
 ----------

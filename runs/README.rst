@@ -158,6 +158,28 @@ router's and the deck's markers.
      - 16,709
      - 68.5%
      - 95,357
+   * - r12 (release 1.1, clean ``make signoff``)
+     - 48b83a9cd3c8 (patched)
+     - GDS
+     - +47.0
+     - 0.0
+     - +4.7
+     - 0
+     - 0
+     - 19,812
+     - 67.4%
+     - 113,286
+   * - r12 (BITTERN-MC-2L, clean ``make signoff``, release)
+     - 2-lane patched
+     - GDS
+     - +9.7
+     - 0.0
+     - +9.6
+     - 0
+     - 0
+     - 16,709
+     - 68.5%
+     - 95,357
 
 Records:
 
@@ -195,3 +217,6 @@ Records:
   settings.
 * ``r11_two_lanes_signoff.rst``: the derivative's sign-off runs, the port
   skew miss of the first and its fix, and the recorded run.
+* ``r12_clean_signoff.rst``: ``make signoff`` of both products from a clean
+  checkout, their figures and manifests, and the release run of
+  BITTERN-MC-2L.

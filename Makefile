@@ -38,9 +38,9 @@ include tools/views.mk
 -include tools/xcheck.mk
 -include tools/scan.mk
 
-.PHONY: all variant-src synth synth-lanes2 floorplan place cts route final eco views ci signoff signoff-early \
+.PHONY: power-check power-groups power-groups-test all variant-src synth synth-lanes2 floorplan place cts route final eco views ci signoff signoff-early \
         reports report-timing reports-test check-route check-route-test \
-        check-place check-place-test check-outline check-outline-test check-floorplan check-floorplan-test equiv run-signoff signoff-product ci-bench ci-flow ci-2l ci-variant ci-variant-bench check-eco clean FORCE
+        variant-sim variant-sim-one check-place check-place-test check-outline check-outline-test check-floorplan check-floorplan-test equiv run-signoff signoff-product ci-bench ci-flow ci-2l ci-variant ci-variant-bench check-eco clean FORCE
 
 all: place views
 
@@ -257,6 +257,30 @@ SIGNOFF_CONFIG := $(VARIANT_CONFIG)
 SIGNOFF_SRC := $(VARIANT_SRC_STAMP)
 EARLY_CONFIG := $(VARIANT_CONFIG)
 endif
+
+# The sign-off command's output folder of this product.
+SIGNOFF_NAME := $(if $(VARIANT),$(basename $(notdir $(VARIANT_CONFIG))),bittern_mc-rlast)
+
+# POWER
+# Sign-off's power report summed by cell kind and register group. The power
+# check alone runs on the final layout in a folder of its own, so that it
+# leaves the whole run's folder as it is.
+POWER_CHECK := $(BUILD)/power_check
+power-check: $(LAYOUT_DEF) $(SIGNOFF_SRC)
+	signoff run $(SIGNOFF_CONFIG) --only power --out $(POWER_CHECK) -j 4
+	$(PYTHON) flow/power_groups.py $(POWER_CHECK)/power/instances.tsv --out $(BUILD)/power_groups.txt
+
+power-groups:
+	$(PYTHON) flow/power_groups.py build/signoff/$(SIGNOFF_NAME)/power/instances.tsv --out $(BUILD)/power_groups.txt
+
+# A copy of the report with one row cut short must fail.
+power-groups-test:
+	mkdir -p $(BUILD)/power_groups_test
+	awk -F'\t' -v OFS='\t' 'NR == 1000 { NF = 5 } { print }' build/signoff/$(SIGNOFF_NAME)/power/instances.tsv \
+	  > $(BUILD)/power_groups_test/instances.tsv
+	if $(PYTHON) flow/power_groups.py $(BUILD)/power_groups_test/instances.tsv > $(BUILD)/power_groups_test/result.txt; then \
+	  echo "power-groups-test: the damaged report passed"; exit 1; fi
+	@echo "power-groups-test: the damaged report fails as it should"
 
 # REPORTS
 # Our own reports time the final layout once for each mode and corner, two
@@ -477,6 +501,15 @@ check-eco: $(ECO_DEF)
 	  print "setup_wns_ps", value[prefix "setup_wns_ps"]; print "hold_wns_ps", value[prefix "hold_wns_ps"] }' \
 	  $(ECO_DIR)/eco.txt > $(ECO_DIR)/timing.txt
 	$(PYTHON) flow/check_route.py $(ECO_DIR)/timing.txt $(BUILD)/route/route_summary.txt signoff/pending
+
+# The testbench's runs on a variant's patched copy, as sign-off runs them.
+VARIANT_SIM := SIM_DIR=$(BUILD)/tb SIM_RTL="$(RTL_FILES)" SIM_BENCH=$(VARIANT_SRC)/tb/bittern_mc_tb.sv \
+               SIM_PROBES=$(VARIANT_SRC)/tb/bittern_mc_probes.sv SIM_TESTS="$(SIM_TESTS) rlast" SIM_ARGS_rlast=+then=basic
+variant-sim: $(VARIANT_SRC_STAMP)
+	$(MAKE) --no-print-directory sim $(VARIANT_SIM)
+
+variant-sim-one: $(VARIANT_SRC_STAMP)
+	$(MAKE) --no-print-directory sim-one $(VARIANT_SIM) TEST=$(TEST)
 
 ci-variant-bench: $(SIGNOFF_SRC)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4

@@ -658,3 +658,250 @@ own at two lanes, all in ``variants/2l/variant.mk``: five delay buffers ahead
 of the register tree instead of four, two skew buffers instead of one for the
 lane groups that borrow time, and D nets of the s07 registers kept out of
 hold repair until the ECO round. Run r10 gives the reasons.
+
+Release 1.2: standard-cell power
+--------------------------------
+
+Release 1.2 is the 4-lane block of release 1.1 with less power, in the same
+outline, pins and function. It is judged on the standard cells, sign-off's
+``power_mw - macro_power_mw`` on the whole ``test=workload`` run at the
+typical corner, which must be at most 46.0 mW, 10% below release 1.1. The
+SRAM share is left out, because 64 mW of it is the 4 mW a macro that the
+limits add for the IR analysis and the rest comes from a typical-only model
+that charges every clock edge whatever the chip enable does. The workload
+keeps its 35,571 cycles, because gating changes no cycle at the ports, so
+both releases are averaged over the same work and time. The configuration is
+``signoff/bittern_mc_power.toml`` with the limits in
+``signoff/bittern_mc_power.limits.toml``.
+
+Power of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+``flow/power_groups.py`` sums sign-off's power report (one row a cell, with
+its internal, switching and leakage power) by cell kind and by register
+group. On release 1.1 (run r13) it gives 51.18 mW of standard-cell power and
+61.44 mW for the 16 macros, to which the limits add 64 mW. The macro figures
+rest on the SRAM's typical-only model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell kind, release 1.1
+     - cells
+     - internal mW
+     - switching mW
+     - total mW
+   * - flops
+     - 27,682
+     - 24.37
+     - 2.25
+     - 26.70
+   * - clock tree buffers (tree builder and our skew and delay buffers)
+     - 1,794
+     - 5.37
+     - 7.59
+     - 13.02
+   * - combinational cells, repair buffers included
+     - 80,620
+     - 3.61
+     - 7.19
+     - 10.98
+   * - hold cells
+     - 3,015
+     - 0.22
+     - 0.08
+     - 0.30
+   * - clock gates
+     - 175
+     - 0.15
+     - 0.01
+     - 0.17
+   * - standard cells (leakage 0.34 mW included)
+     - 113,286
+     -
+     -
+     - 51.18
+   * - SRAM macros (estimate)
+     - 16
+     - 58.16
+     - 1.21
+     - 61.44
+
+A flop's own internal power follows its clock pin, and falls into two groups
+with nothing between 0.45 and 1.9 uW. 15,361 flops sit behind gates that are
+closed most of the run and spend 2.28 mW together. The other 12,321 are
+clocked on every edge and spend 22.08 mW of internal power, 1.8 uW each. Of
+those, 6,407 have outputs that switch less than 0.05 uW, so 10.64 mW goes
+into registers that hold their value through an enable multiplexer or a
+pipeline that is idle. Leakage and hold cells are too small at the typical
+corner to be worth a Vt swap or fewer hold cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register group, release 1.1
+     - flops
+     - clocked every edge
+     - of those holding
+     - mW
+   * - V history (``history_s08``)
+     - 1,792
+     - 1,792
+     - 895
+     - 3.11
+   * - V window and V coefficient selects (``window_s08``, ``vsel_*_s07``)
+     - 1,184
+     - 1,184
+     - 679
+     - 2.53
+   * - V half of the lanes, stages 9 to 12
+     - 980
+     - 980
+     - 223
+     - 2.12
+   * - OBMC stages 11 to 14
+     - 420
+     - 420
+     - 165
+     - 0.88
+   * - tile buffer read data (``rd_word_s02``)
+     - 480
+     - 480
+     - 47
+     - 1.11
+   * - register memories (footprint release memory, AXI descriptors and
+       lengths, sequencer command, decompressor carry)
+     - 738
+     - 738
+     - 737
+     - 1.20
+   * - decompressor pipeline, beat buffer aside
+     - 1,266
+     - 1,266
+     - 391
+     - 2.46
+   * - lanes, other (H half, coefficient and control copies)
+     - 1,612
+     - 1,612
+     - 535
+     - 3.63
+   * - alignment
+     - 650
+     - 650
+     - 121
+     - 1.58
+   * - window sequencer
+     - 2,615
+     - 1,209
+     - 1,056
+     - 2.24
+   * - footprint generator
+     - 800
+     - 800
+     - 791
+     - 1.34
+   * - affine phase unit
+     - 487
+     - 487
+     - 366
+     - 0.90
+   * - already gated: decompressor beat buffer, OBMC hold, output buffer
+       storage, command queue, register file
+     - 12,100
+     - 69
+     - 67
+     - 2.01
+   * - tile buffer write side, output buffer control, AXI master, resets
+       and the rest
+     - 2,558
+     - 634
+     - 334
+     - 1.59
+
+The 2-lane layout has 255 clock gates and release 1.1 has 175, though two
+more lanes remove no register. The difference is in two gated memories whose
+entry count follows the lane count: the OBMC hold has 16 x 16/LANES entries
+of LANES samples, each with its own gate (64 gates at 4 lanes, 128 at 2), and
+the window sequencer's held walk state has one entry a column group in each
+of two banks, each with an entry gate and a walk gate (16 at 4 lanes, 32 at
+2). The flops behind those gates are about as many in both. The split above
+comes from each flop's own clock activity in the report, not from the gate
+count, so it holds for either layout.
+
+Gating plan
+~~~~~~~~~~~
+
+Release 1.2 puts gates on the groups that load in some cycles only. The
+savings are estimated from the table at 1.6 uW for each flop-cycle that a
+closed gate saves, less 0.8 uW for each new gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - gate enable (a register of the stage before)
+     - loads
+     - estimate, mW
+   * - V history, one gate a lane, column slot and depth row (112 gates)
+     - ``hist_load_s07_dup[k][s]``, the existing load enable
+     - in the cycles that bring an H result of its slot, one slot in four
+     - 2.1
+   * - register memories and held control stores whose load enable is
+       already a register
+     - the existing write or load enable
+     - seldom
+     - up to 1.0
+   * - V half, stages 9 to 12, one gate a lane and stage
+     - the V result's valid of the stage before (``fire_s08`` to
+       ``fire_s11``)
+     - on a V result of any pass, about 67% of lane cycles
+     - 0.6
+   * - OBMC stages 11 to 14, one gate a stage
+     - the stage valid before it
+     - as the V half
+     - 0.25
+   * - tile buffer read data, one gate a column bank
+     - a new flag at s01 for a read of that column bank
+     - in about half the cycles (a read takes one or two of four banks)
+     - 0.45
+   * - clock tree leaves below the new gates
+     -
+     -
+     - 1.0
+   * - total
+     -
+     -
+     - 5.4
+
+The V window at stage 8 and the coefficient selects load on every H result,
+99% of cycles, and the decompressor runs near its fill bound, so neither is
+gated. A V result of every pass runs through stages 9 to 14, not only the
+results that leave as samples: an OBMC sample takes two V results on
+average, so the workload needs 2.68 V results a cycle from 4 lane slots, and
+the running blend of an OBMC position is written on every pass that covers
+it.
+
+The gates follow the rules of the existing ones and some of their own:
+
+* Every gate stands behind ``bmc_clock_gate``, is forced on while the core's
+  synchronized reset is asserted, and takes ``scan_en`` as its test enable.
+* A gate's enable comes straight from a register of the stage before,
+  because the gate's clock arrives ahead of its flops' by the tree below it.
+  Each gate serves one register group of one lane, slot or bank, and no
+  enable register drives more than 24 sinks.
+* Valid bits and every register that drives a gate's enable stay on the
+  ungated clock with their reset. A valid bit behind its own gate would hold
+  1 through a bubble and repeat its sample.
+* Registers that a port handshake moves in the same cycle (the output
+  buffer's read pointer, the credit counter, the command queue's pointers)
+  and the port registers keep their release 1.1 clocking.
+* A register that is read in a later cycle is gated by its own write enable,
+  never by the validity of the sample passing through.
+* Stages, latency (17 edges) and the multiply-add trees are unchanged.
+
+A gate that takes the place of an enable multiplexer loads its registers in
+exactly the cycles of release 1.1, so those groups are proved equal to
+release 1.1 register by register. A group gated by a valid bit holds another
+value in cycles that carry no valid. Each such group has an assertion that
+whenever the stage that reads it holds a valid sample, its gate was open in
+the cycle that loaded it.

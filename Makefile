@@ -38,9 +38,9 @@ include tools/views.mk
 -include tools/xcheck.mk
 -include tools/scan.mk
 
-.PHONY: power-check power-groups power-groups-test all variant-src synth synth-lanes2 floorplan place cts route final eco views ci signoff signoff-early \
+.PHONY: gate-report layout power-check power-groups power-groups-test all variant-src synth synth-lanes2 floorplan place cts route final eco views ci signoff signoff-early \
         reports report-timing reports-test check-route check-route-test \
-        variant-sim variant-sim-one check-place check-place-test check-outline check-outline-test check-floorplan check-floorplan-test equiv run-signoff signoff-product ci-bench ci-flow ci-2l ci-variant ci-variant-bench check-eco clean FORCE
+        variant-sim variant-sim-one check-place check-place-test check-outline check-outline-test check-floorplan check-floorplan-test equiv run-signoff signoff-product ci-bench ci-flow ci-2l ci-variant ci-variant-bench ci-power check-eco clean FORCE
 
 all: place views
 
@@ -170,6 +170,13 @@ $(CTS_DEF): $(STAMPS)/cts
 	@cat $(BUILD)/cts/timing.txt
 
 cts: $(CTS_DEF)
+
+# The clock gates' enable slack and the tree's buffers after the tree.
+gate-report: $(CTS_DEF)
+	ODB_FILE=$(ORFS_RESULTS)/4_cts.odb SDC_FILE=$(abspath flow/bittern_mc.sdc) OUT=$(abspath $(BUILD)/cts) \
+	  $(LAYOUT_CMD) flow/gate_report.tcl > $(BUILD)/gate_report.log 2>&1 || { tail -20 $(BUILD)/gate_report.log; exit 1; }
+	grep -h -E "CTS-0018|CTS-0901" $(BUILD)/cts.log >> $(BUILD)/cts/gates.txt
+	@cat $(BUILD)/cts/gates.txt
 
 ROUTE_DEF := $(BUILD)/route/bittern_mc.def
 ROUTE_INPUTS := $(CTS_DEF) flow/config.mk flow/post_place.mk flow/bittern_mc.sdc flow/grt_setup.tcl flow/export.tcl
@@ -385,21 +392,24 @@ equiv: $(ROUTE_DEF)
 	$(call EQUIV_CMD,$(EQUIV_DIR),$(BUILD)/route/bittern_mc.v,$(SYNTH_DIR)/stages,$(RTL_FILES))
 
 # SIGN-OFF
-# make signoff builds both products from a clean checkout: release 1.1 (1.0
-# and its functional ECO) and the two-lane derivative. For each it runs the
-# command on the product's configuration and every own check on its final
-# layout. Every step runs even when an earlier one or the command fails, and
-# the target fails at the end if any did. The hand-off comes first, because
-# sign-off compares the committed views with the ones just built. The
-# four-state reset check runs on the product's RTL, and the two netlist
-# simulations take the final netlist from the command line.
+# make signoff builds the three products from a clean checkout: release 1.1
+# (1.0 and its functional ECO), the two-lane derivative and release 1.2. For
+# each it runs the command on the product's configuration and every own check
+# on its final layout. Every step runs even when an earlier one or the
+# command fails, and the target fails at the end if any did. The hand-off
+# comes first, because sign-off compares the committed views with the ones
+# just built. The four-state reset check runs on the product's RTL, and the
+# two netlist simulations take the final netlist from the command line.
 ifeq ($(VARIANT),)
-SIGNOFF_STEPS := rlast-digests handoff run-signoff reports reports-test handoff-check handoff-test rlast-equiv-test rlast-sim-test views
+SIGNOFF_STEPS := rlast-digests handoff run-signoff power-groups power-groups-test reports reports-test handoff-check \
+                 handoff-test rlast-equiv-test rlast-sim-test views
 SIGNOFF_RTL := $(RLAST_RTL_FILES)
 else
-SIGNOFF_STEPS := check-outline check-outline-test handoff run-signoff reports reports-test handoff-check handoff-test views
+SIGNOFF_STEPS := check-outline check-outline-test $(VARIANT_SIGNOFF_STEPS) handoff run-signoff power-groups reports reports-test handoff-check handoff-test views
 SIGNOFF_RTL := $(RTL_FILES)
 endif
+
+layout: $(LAYOUT_DEF)
 
 signoff-product: $(LAYOUT_DEF)
 	@failed=""; \
@@ -417,19 +427,32 @@ signoff-product: $(LAYOUT_DEF)
 	if [ -n "$$failed" ]; then echo "signoff: $(VIEW): FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: $(VIEW): every step passed"
 
-# The two products build and sign off side by side in folders of their own,
-# each with its log in build/. Both together stay within the machine's memory.
-SIGNOFF_PRODUCTS := $(if $(VARIANT),$(VARIANT),1.1 2l)
+# The layouts build first, side by side in folders of their own, because the
+# final layout of release 1.1 is the frozen start of release 1.2. The
+# products then sign off side by side, each with its log in build/, with
+# four jobs each so that the three stay within the machine's memory.
+SIGNOFF_PRODUCTS := $(if $(VARIANT),$(VARIANT),1.1 2l power)
+SIGNOFF_LAYOUTS := $(sort $(SIGNOFF_PRODUCTS) $(if $(filter power,$(SIGNOFF_PRODUCTS)),1.1))
+SIGNOFF_PRODUCT_JOBS := $(if $(word 3,$(SIGNOFF_PRODUCTS)),4,6)
 
 signoff:
 	@mkdir -p build; \
+	variant_of() { if [ $$1 = 1.1 ]; then echo ""; else echo $$1; fi; }; \
 	pids=""; \
-	for product in $(SIGNOFF_PRODUCTS); do \
-	  if [ $$product = 1.1 ]; then variant=""; else variant=$$product; fi; \
-	  echo "signoff: product $$product, log build/signoff_$$product.log"; \
-	  $(MAKE) VARIANT=$$variant signoff-product > build/signoff_$$product.log 2>&1 & pids="$$pids $$!:$$product"; \
+	for product in $(SIGNOFF_LAYOUTS); do \
+	  echo "signoff: layout of $$product, log build/layout_$$product.log"; \
+	  $(MAKE) VARIANT=$$(variant_of $$product) layout > build/layout_$$product.log 2>&1 & pids="$$pids $$!:$$product"; \
 	done; \
 	failed=""; \
+	for entry in $$pids; do \
+	  wait $${entry%%:*} || failed="$$failed layout_$${entry#*:}"; \
+	done; \
+	pids=""; \
+	for product in $(SIGNOFF_PRODUCTS); do \
+	  echo "signoff: product $$product, log build/signoff_$$product.log"; \
+	  $(MAKE) VARIANT=$$(variant_of $$product) SIGNOFF_JOBS=$(SIGNOFF_PRODUCT_JOBS) signoff-product \
+	    > build/signoff_$$product.log 2>&1 & pids="$$pids $$!:$$product"; \
+	done; \
 	for entry in $$pids; do \
 	  wait $${entry%%:*} || failed="$$failed $${entry#*:}"; \
 	done; \
@@ -457,15 +480,17 @@ signoff-early: $(PLACE_DEF) $(SIGNOFF_SRC)
 # of the 1.0 RTL, whose files it maps. It judges the derivative too: its
 # lock, design and bench, its flow through detailed routing with the early
 # sign-off and the floorplan checks, and its routed netlist proved equal to
-# its patched RTL.
+# its patched RTL. Release 1.2 gets the derivative's checks.
 CI_EXTRA := $(filter-out sim,$(CI_EXTRA)) rlast-sim rlast-sim-test
 ci:
 	signoff validate signoff/bittern_mc.toml
 	signoff validate $(RLAST_CONFIG)
 	signoff validate signoff/bittern_mc_2l.toml
+	signoff validate signoff/bittern_mc_power.toml
 	$(MAKE) rlast-src
 	$(MAKE) VARIANT=2l variant-src
-	$(MAKE) -j3 ci-bench ci-flow ci-2l
+	$(MAKE) VARIANT=power variant-src
+	$(MAKE) -j4 ci-bench ci-flow ci-2l ci-power
 	$(MAKE) $(filter-out xcheck,$(CI_EXTRA))
 	$(MAKE) xcheck XCHECK_RTL="$(RLAST_RTL_FILES)"
 
@@ -475,6 +500,7 @@ ci:
 ci-bench:
 	signoff run $(RLAST_CONFIG) --only lock,design,bench,mutants,coverage -j 6
 	$(MAKE) VARIANT=2l ci-variant-bench
+	$(MAKE) VARIANT=power ci-variant-bench
 
 ci-flow:
 	$(MAKE) -j1 place
@@ -491,6 +517,9 @@ ci-flow:
 
 ci-2l:
 	$(MAKE) -j1 VARIANT=2l ci-variant
+
+ci-power:
+	$(MAKE) -j1 VARIANT=power ci-variant
 
 # The derivative keeps the D nets of its s07 registers out of hold repair
 # until the ECO round, so its route stage may miss hold by a few ps. CI

@@ -7,7 +7,10 @@ budgets, clocks and resets, and the design's own hazards. Each finding below
 was fixed in the plan before the RTL was written, and each names the test or
 run that covers it. Findings D1 to D5 come from a second reading of the plan.
 D5 was fixed after RTL freeze, and E1 in release 1.1, as a functional ECO.
-Findings V1 to V4 come from the review of the two-lane derivative's plan.
+Findings V1 to V4 come from the review of the two-lane derivative's plan,
+and P1 to P8 from the review of release 1.2's gating plan, in two readings:
+ordinary operation and the power budget, then limits, errors and mode
+changes.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +201,80 @@ Findings V1 to V4 come from the review of the two-lane derivative's plan.
      - ``signoff lock`` on the released RTL; the 1.0 and 1.1 stage digests
        in CI (``make rlast-digests``); ``make VARIANT=2l check-outline`` in
        CI and in ``make signoff``.
+   * - P1
+     - Stages 9 to 14 gated only for samples that leave: a 16x16 OBMC luma
+       unit with both neighbors gives 512 V results for 256 samples, and
+       position (0,0) takes its above blend as the running blend for the
+       left pass. A gate closed for the above result leaves a stale entry,
+       and the sample fails the bit-exact check. The idle share was also
+       counted from samples (40%) instead of V results (33%).
+     - high
+     - Stages 9 to 14 are gated by a V result of any pass, the running blend
+       is written on every pass that covers its position, and the lever is
+       sized at 67% busy. The V window is not a lever.
+     - The ``obmc``, ``workload`` and ``random`` runs of the locked bench on
+       release 1.2's RTL, bit-exact against the model, under the valid-gate
+       assertions; the power report's row for the V half in run r14.
+   * - P2
+     - The plan's per-flop cost (0.85 uW) disagreed with the units' own
+       averages, and the tile buffer lever (1.4 mW) exceeded what the group
+       spends.
+     - medium
+     - The levers are sized group by group from the power report of release
+       1.1, split by each flop's own internal power.
+     - ``flow/power_groups.py`` on release 1.1 (run r13) and on release 1.2
+       (run r14), with its fault test (``make power-groups-test``).
+   * - P3
+     - On the first figures the levers gave 2.8 to 3.7 mW against the 5.2
+       mW needed, and the clock tree had no figure.
+     - high
+     - The goal stays 46.0 mW. The corrected levers give about 5.4 mW, and
+       the other held registers are the reserve.
+     - ``cell_power_mw`` in the locked limits, measured by sign-off on the
+       release 1.2 layout, with the before-and-after table by register
+       group in run r14.
+   * - P4
+     - Spare cells (600 cells and 60 scan flops that drive nothing) conflict
+       with the rule that every cell serves the function, leave full scan,
+       and add tied flop inputs as endpoints.
+     - medium
+     - Spare cells are not part of release 1.2.
+     - No test; the plan has none.
+   * - P5
+     - A valid bit behind its own gate holds 1 through a bubble, so the next
+       stage reloads the same V result every cycle and the port offers
+       duplicates.
+     - high
+     - Valid bits and every register that drives a gate's enable stay on
+       the ungated clock with their reset. Only data and field registers
+       are gated.
+     - Every run of the locked bench on release 1.2's RTL (a duplicate
+       fails the sample count and the latency assertion), the ``ring`` and
+       ``holds`` runs with bubbles and stalls between blocks, and the
+       netlist bench runs of sign-off.
+   * - P6
+     - The power window was bounded on one side only: a release that adds
+       bubbles could run 5.9% longer, still meet the throughput goal, and
+       show 0.7 mW less combinational power with no energy saved.
+     - medium
+     - The workload's cycle count is fixed at 35,571, the figure of release
+       1.1, and the window covers the whole run.
+     - The goals ``bench_cycles`` and ``workload_ns`` in the locked limits.
+   * - P7
+     - A registered enable on the output read pointer or the credit counter
+       moves them one cycle late, so the port offers a beat twice.
+     - medium
+     - Registers that a port handshake moves in the same cycle keep their
+       release 1.1 clocking.
+     - The ``holds`` run (long and short stretches of ``pred_ready`` low)
+       and the reset checks of the ``resets`` run on release 1.2's RTL.
+   * - P8
+     - The 2-lane layout has 255 clock gates and release 1.1 175, though
+       two more lanes remove no register, which could have inflated the
+       count of ungated flops.
+     - none (not a fault of the figures)
+     - The split comes from each flop's own clock activity in the report.
+       The difference is the OBMC hold and the sequencer's walk state, whose
+       entry counts follow the lane count, as the plan explains.
+     - ``flow/power_groups.py`` on release 1.1 by register group, and the
+       gate count by instance name in run r13.

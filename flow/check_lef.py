@@ -179,6 +179,7 @@ def main():
     parser.add_argument("--outline", default=os.path.join(HERE, "outline.mk"))
     parser.add_argument("--pins", default=os.path.join(HERE, "pins.tcl"), help="pin placement script with the edges")
     parser.add_argument("--straps", help="the layout's supply straps on their top layer (TSV)")
+    parser.add_argument("--same-as", help="an abstract whose size and signal pins this one must repeat exactly")
     args = parser.parse_args()
 
     findings = Findings("check_lef")
@@ -266,6 +267,24 @@ def main():
             findings.fail("obstructions", f"{layer} is not obstructed over the whole die")
     if not findings.failed["obstructions"]:
         findings.passed("obstructions", "M1 to M7 obstructed over the whole die")
+
+    # SAME SIZE AND PINS AS ANOTHER ABSTRACT
+    # A product that takes another's place in the parent keeps its size, pin
+    # names, directions, layers and shapes.
+    if args.same_as:
+        other = read_lef(args.same_as)
+        if other["size"] != macro["size"]:
+            findings.fail("same", f"SIZE {macro['size']} against {other['size']} in {args.same_as}")
+        other_signals = {name: pin for name, pin in other["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+        for name in sorted(set(signals) ^ set(other_signals)):
+            findings.fail("same", f"{name} is a pin of only one of the two abstracts")
+        for name in sorted(set(signals) & set(other_signals)):
+            mine = (signals[name]["direction"], sorted(signals[name]["shapes"]))
+            theirs = (other_signals[name]["direction"], sorted(other_signals[name]["shapes"]))
+            if mine != theirs:
+                findings.fail("same", f"{name} differs in direction or shapes from {args.same_as}")
+        if not findings.failed["same"]:
+            findings.passed("same", f"size and {len(signals)} signal pins equal those of {args.same_as}")
 
     findings.finish()
 

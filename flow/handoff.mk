@@ -96,7 +96,7 @@ HANDOFF_CHECKED := $(addprefix $(HANDOFF)/$(VIEW),.lef .v _func.sdc _ss.lib _ff.
 handoff-check: $(HANDOFF_CHECKED)
 	status=0; \
 	$(PYTHON) flow/check_lef.py $(HANDOFF)/$(VIEW).lef $(HANDOFF)/$(VIEW).v --outline $(OUTLINE) \
-	  --straps $(HANDOFF_WORK)/supply_straps.tsv || status=1; \
+	  --straps $(HANDOFF_WORK)/supply_straps.tsv $(if $(VARIANT_SAME_LEF),--same-as $(VARIANT_SAME_LEF)) || status=1; \
 	for corner in ss ff; do \
 	  timing=$$([ $$corner = ss ] && echo "--block-timing $(HANDOFF_WORK)/block_timing.tsv"); \
 	  echo "check_liberty: $(VIEW)_$$corner.lib"; \
@@ -109,6 +109,12 @@ handoff-check: $(HANDOFF_CHECKED)
 handoff-test: $(HANDOFF_CHECKED)
 	$(PYTHON) flow/test_handoff.py $(HANDOFF) $(HANDOFF_TEST) --outline $(OUTLINE) --view $(VIEW) \
 	  --straps $(HANDOFF_WORK)/supply_straps.tsv --block-timing $(HANDOFF_WORK)/block_timing.tsv
+ifneq ($(VARIANT_SAME_LEF),)
+	if $(PYTHON) flow/check_lef.py $(HANDOFF)/$(VIEW).lef $(HANDOFF)/$(VIEW).v --outline $(OUTLINE) \
+	  --same-as views/bittern_mc_2l.lef > $(HANDOFF_TEST)/same_as.log; then \
+	  echo "handoff-test: the comparison with an abstract of another size passed"; exit 1; fi
+	@echo "handoff-test: the comparison with an abstract of another size fails as it should"
+endif
 
 # The committed copies, which sign-off compares with the built ones.
 views-commit: handoff-check

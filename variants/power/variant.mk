@@ -25,3 +25,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../../flow/outline.mk
 # HAND-OFF
 # The abstract must repeat release 1.1's size and pins.
 VARIANT_SAME_LEF := views/bittern_mc.lef
+
+# OWN CHECKS
+# The proof of the enable gates against release 1.1, and the assertions of
+# the valid gates, each seen to fail on a wrongly wired gate.
+VARIANT_SIGNOFF_STEPS := power-enables-equiv power-assert-test

@@ -38,7 +38,7 @@ include tools/views.mk
 -include tools/xcheck.mk
 -include tools/scan.mk
 
-.PHONY: gate-report layout power-check power-groups power-groups-test all variant-src synth synth-lanes2 floorplan place cts route final eco views ci signoff signoff-early \
+.PHONY: power-assert-test power-enables-equiv power-enables-equiv-test gate-report layout power-check power-groups power-groups-test all variant-src synth synth-lanes2 floorplan place cts route final eco views ci signoff signoff-early \
         reports report-timing reports-test check-route check-route-test \
         variant-sim variant-sim-one check-place check-place-test check-outline check-outline-test check-floorplan check-floorplan-test equiv run-signoff signoff-product ci-bench ci-flow ci-2l ci-variant ci-variant-bench ci-power check-eco clean FORCE
 
@@ -116,6 +116,9 @@ OUTLINE := flow/outline.mk
 else
 OUTLINE := $(BUILD)/outline.mk
 endif
+# A variant in another product's outline names that outline file, which our
+# scripts read for the die and core.
+OUTLINE_VALUES := $(or $(VARIANT_OUTLINE),$(OUTLINE))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
        WORK_HOME=$(ORFS_WORK) NETLIST=$(ORFS_RESULTS)/1_2_yosys.v OUTLINE=$(abspath $(OUTLINE)) \
        OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
@@ -123,7 +126,7 @@ EXPORT = ODB_FILE=$(ORFS_RESULTS)/$(1).odb SDC_FILE=$(ORFS_RESULTS)/$(1).sdc OUT
          $(LAYOUT_CMD) flow/export.tcl > $(2)_export.log 2>&1 || { tail -30 $(2)_export.log; exit 1; }
 
 FLOORPLAN_DEF := $(BUILD)/floorplan/bittern_mc.def
-FLOORPLAN_INPUTS := $(NETLIST) $(wildcard $(OUTLINE)) flow/bittern_mc.sdc flow/config.mk flow/outline.py flow/macros.tcl \
+FLOORPLAN_INPUTS := $(NETLIST) $(wildcard $(OUTLINE) $(VARIANT_OUTLINE)) flow/bittern_mc.sdc flow/config.mk flow/outline.py flow/macros.tcl \
                     flow/dont_use.tcl flow/taps.tcl flow/grid.tcl flow/scan_swap.tcl flow/export.tcl
 
 $(STAMPS)/floorplan: FORCE | $(NETLIST)
@@ -289,6 +292,100 @@ power-groups-test:
 	  echo "power-groups-test: the damaged report passed"; exit 1; fi
 	@echo "power-groups-test: the damaged report fails as it should"
 
+# RELEASE 1.2: ENABLE GATES
+# The gates of the first part of the power patch take the place of enable
+# multiplexers. Like every gate they are held open while the core's reset is
+# asserted, where release 1.1 held these registers, none of which has a
+# reset. The proof copy is the RTL with that part of the patch and the new
+# gates' reset input tied low. It is synthesized as release 1.1 is and proved
+# in two steps: its netlist against release 1.1's netlist register by
+# register, a gate standing for the enable of its flops, and its netlist
+# against its own RTL. Release 1.1's netlist is proved against its RTL in CI
+# (rlast-equiv).
+ifeq ($(VARIANT),power)
+ENABLES_BUILD := $(BUILD)/enables
+ENABLES_SRC := $(ENABLES_BUILD)/src
+ENABLES_RTL := $(patsubst $(VARIANT_SRC)/%,$(ENABLES_SRC)/%,$(RTL_FILES))
+ENABLES_SYNTH := $(ENABLES_BUILD)/synth
+ENABLES_NETLIST := $(ENABLES_SYNTH)/bittern_mc.v
+ENABLES_PATCH := variants/power/enables.patch
+RELEASE_11_NETLIST := build/flow/rlast/synth/bittern_mc.v
+
+$(STAMPS)/enables_src: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv)) eco/rlast/rtl.patch $(ENABLES_PATCH),enables)
+
+# Each gate that the patch adds has its reset line tied low, and no other.
+$(ENABLES_SRC)/stamp: $(STAMPS)/enables_src
+	rm -rf $(ENABLES_SRC)
+	mkdir -p $(ENABLES_SRC)
+	cp -r rtl $(ENABLES_SRC)/
+	sed "s/^\(+ *\.reset *\)(rst),$$/\1(1'b0),/" $(ENABLES_PATCH) > $(ENABLES_BUILD)/proof.patch
+	test $$(grep -c "^+ *bmc_clock_gate " $(ENABLES_PATCH)) -eq $$(grep -c "^+ *\.reset *(1'b0),$$" $(ENABLES_BUILD)/proof.patch)
+	test $$(diff $(ENABLES_PATCH) $(ENABLES_BUILD)/proof.patch | grep -c "^>") -eq $$(grep -c "^+ *bmc_clock_gate " $(ENABLES_PATCH))
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(ENABLES_SRC) < eco/rlast/rtl.patch
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(ENABLES_SRC) < $(ENABLES_BUILD)/proof.patch
+	touch $@
+
+$(STAMPS)/enables_synth: FORCE | $(ENABLES_SRC)/stamp
+	$(call stamp,$(sort $(wildcard rtl/*.sv)) eco/rlast/rtl.patch $(ENABLES_BUILD)/proof.patch tools/synth.tcl tools/tools.mk flow/bittern_mc.sdc,$(SYNTH_VERSION) threads $(THREADS))
+
+$(ENABLES_NETLIST): $(STAMPS)/enables_synth
+	rm -rf $(ENABLES_SYNTH)
+	mkdir -p $(ENABLES_SYNTH)
+	SYNTH_THREADS=$(THREADS) $(call SYNTH_CMD,$(ENABLES_SYNTH),$(ENABLES_RTL)) > $(ENABLES_BUILD)/synth.log 2>&1 \
+	  || { tail -30 $(ENABLES_BUILD)/synth.log; exit 1; }
+
+$(RELEASE_11_NETLIST): FORCE
+	$(MAKE) --no-print-directory VARIANT= rlast-synth
+
+power-enables-equiv: $(ENABLES_NETLIST) $(RELEASE_11_NETLIST)
+	$(call PAIRED_EQUIV_CMD,$(ENABLES_BUILD)/paired,$(RELEASE_11_NETLIST),$(ENABLES_NETLIST))
+	$(call EQUIV_CMD,$(ENABLES_BUILD)/rtl,$(ENABLES_NETLIST),$(ENABLES_SYNTH)/stages,$(ENABLES_RTL))
+
+# A copy of the netlist in which two V history gates of one row take each
+# other's slot enable must fail the first step.
+ENABLES_FAULT_GATE := \g_lane[0].u_lane.g_history[0].g_slot[0].u_history_gate.u_icg
+ENABLES_FAULT_OTHER := \g_lane[0].u_lane.g_history[0].g_slot[1].u_history_gate.u_icg
+power-enables-equiv-test: $(ENABLES_NETLIST) $(RELEASE_11_NETLIST)
+	mkdir -p $(ENABLES_BUILD)/fault
+	$(PYTHON) flow/damage_netlist.py $(ENABLES_NETLIST) '$(ENABLES_FAULT_GATE)' ENA '$(ENABLES_FAULT_OTHER)/ENA' \
+	  --out $(ENABLES_BUILD)/fault/damaged.v
+	if $(call PAIRED_EQUIV_CMD,$(ENABLES_BUILD)/fault/paired,$(RELEASE_11_NETLIST),$(ENABLES_BUILD)/fault/damaged.v); then \
+	  echo "power-enables-equiv-test: the damaged netlist was proved equal"; exit 1; fi
+	@echo "power-enables-equiv-test: the damaged netlist fails as it should"
+endif
+
+# RELEASE 1.2: VALID GATES
+# Each fault in variants/power/faults wires one valid gate's enable wrongly.
+# The bench run on the patched copy with the fault must fail by an assertion
+# of the module that the fault changes. The OBMC s14 fault opens the gate
+# only for samples that leave, which the basic run never tells apart.
+ifeq ($(VARIANT),power)
+POWER_FAULTS := $(basename $(notdir $(wildcard variants/power/faults/*.patch)))
+POWER_FAULT_RUN_obmc_s14 := obmc
+POWER_FAULT_DIR := $(BUILD)/faults
+
+power-assert-test: $(VARIANT_SRC_STAMP)
+	@test -n "$(POWER_FAULTS)" || { echo "power-assert-test: no faults in variants/power/faults"; exit 1; }
+	$(MAKE) --no-print-directory -j4 $(addprefix $(POWER_FAULT_DIR)/,$(addsuffix .result,$(POWER_FAULTS)))
+	@cat $(addprefix $(POWER_FAULT_DIR)/,$(addsuffix .result,$(POWER_FAULTS)))
+
+$(POWER_FAULT_DIR)/%.result: variants/power/faults/%.patch $(VARIANT_SRC_STAMP)
+	rm -rf $(POWER_FAULT_DIR)/$* $@
+	mkdir -p $(POWER_FAULT_DIR)/$*
+	cp -r $(VARIANT_SRC)/rtl $(VARIANT_SRC)/tb $(POWER_FAULT_DIR)/$*/
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(POWER_FAULT_DIR)/$* < $<
+	module=$$(sed -n 's|^+++ b/rtl/\(.*\)\.sv.*|\1|p' $< | head -1); \
+	if $(MAKE) --no-print-directory sim-one SIM_DIR=$(POWER_FAULT_DIR)/$*/tb \
+	  SIM_RTL="$(patsubst $(VARIANT_SRC)/%,$(POWER_FAULT_DIR)/$*/%,$(RTL_FILES))" \
+	  SIM_BENCH=$(POWER_FAULT_DIR)/$*/tb/bittern_mc_tb.sv SIM_PROBES=$(POWER_FAULT_DIR)/$*/tb/bittern_mc_probes.sv \
+	  TEST=$(or $(POWER_FAULT_RUN_$*),basic) > $(POWER_FAULT_DIR)/$*/run.txt 2>&1; then \
+	  echo "power-assert-test: $* passed the $(or $(POWER_FAULT_RUN_$*),basic) run"; exit 1; fi; \
+	message=$$(grep -h -m 1 "$$module\.sv:[0-9]*: Assertion failed" $(POWER_FAULT_DIR)/$*/tb/*.log); \
+	test -n "$$message" || { echo "power-assert-test: $* failed without an assertion of $$module"; exit 1; }; \
+	echo "$*: $$message" > $@
+endif
+
 # REPORTS
 # Our own reports time the final layout once for each mode and corner, two
 # sessions at a time, and the checks read them.
@@ -310,14 +407,14 @@ reports:
 	$(PYTHON) flow/check_stages.py $(REPORTS)/func_slow/endpoints.tsv --out $(REPORTS)/stages.txt || status=1; \
 	$(PYTHON) flow/check_clones.py $(REPORTS)/func_slow/fanout.tsv --out $(REPORTS)/clones.txt || status=1; \
 	$(PYTHON) flow/check_slvt.py $(LAYOUT_DIR)/bittern_mc.v --out $(REPORTS)/slvt.txt || status=1; \
-	$(PYTHON) flow/check_utilization.py $(LAYOUT_DEF) $(OUTLINE) --out $(REPORTS)/utilization.txt || status=1; \
+	$(PYTHON) flow/check_utilization.py $(LAYOUT_DEF) $(OUTLINE_VALUES) --out $(REPORTS)/utilization.txt || status=1; \
 	$(PYTHON) flow/check_clocks.py $(addprefix $(REPORTS)/,$(REPORT_SCENES)) --sdc flow/bittern_mc.sdc \
 	  --out $(REPORTS)/clocks.txt || status=1; \
 	exit $$status
 
 # Damaged copies of the reports, the netlist and the layout must fail every check.
 reports-test:
-	$(PYTHON) flow/test_checks.py $(REPORTS) $(LAYOUT_DIR) $(OUTLINE) flow/bittern_mc.sdc
+	$(PYTHON) flow/test_checks.py $(REPORTS) $(LAYOUT_DIR) $(OUTLINE_VALUES) flow/bittern_mc.sdc
 
 check-route: $(ROUTE_DEF)
 	$(PYTHON) flow/check_route.py $(BUILD)/route/timing.txt $(BUILD)/route/route_summary.txt signoff/pending
@@ -371,11 +468,11 @@ check-place-test: $(PLACE_DEF)
 # must still start at 66% within half a percent on it. A copy of the outline
 # with a core 8 um wider must fail.
 check-outline: $(NETLIST)
-	$(PYTHON) flow/outline.py $(NETLIST) $(BUILD)/check_outline.txt --fixed $(OUTLINE)
+	$(PYTHON) flow/outline.py $(NETLIST) $(BUILD)/check_outline.txt --fixed $(OUTLINE_VALUES)
 
 check-outline-test: $(NETLIST)
 	mkdir -p $(BUILD)/check_outline_test
-	awk '/^export CORE_AREA/ { $$6 += 8 } { print }' $(OUTLINE) > $(BUILD)/check_outline_test/outline.mk
+	awk '/^export CORE_AREA/ { $$6 += 8 } { print }' $(OUTLINE_VALUES) > $(BUILD)/check_outline_test/outline.mk
 	if $(PYTHON) flow/outline.py $(NETLIST) $(BUILD)/check_outline_test/result.txt --fixed $(BUILD)/check_outline_test/outline.mk; \
 	  then echo "check-outline-test: the wider core passed"; exit 1; fi
 	@echo "check-outline-test: the wider core fails as it should"
@@ -405,7 +502,7 @@ SIGNOFF_STEPS := rlast-digests handoff run-signoff power-groups power-groups-tes
                  handoff-test rlast-equiv-test rlast-sim-test views
 SIGNOFF_RTL := $(RLAST_RTL_FILES)
 else
-SIGNOFF_STEPS := check-outline check-outline-test $(VARIANT_SIGNOFF_STEPS) handoff run-signoff power-groups reports reports-test handoff-check handoff-test views
+SIGNOFF_STEPS := $(if $(VARIANT_OUTLINE),,check-outline check-outline-test) $(VARIANT_SIGNOFF_STEPS) handoff run-signoff power-groups reports reports-test handoff-check handoff-test views
 SIGNOFF_RTL := $(RTL_FILES)
 endif
 
@@ -543,10 +640,13 @@ variant-sim-one: $(VARIANT_SRC_STAMP)
 ci-variant-bench: $(SIGNOFF_SRC)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4
 
+# A variant in another product's outline has no outline check of its own.
 ci-variant:
 	$(MAKE) -j1 place
+ifeq ($(VARIANT_OUTLINE),)
 	$(MAKE) -j1 check-outline
 	$(MAKE) -j1 check-outline-test
+endif
 	$(MAKE) -j1 check-place
 	$(MAKE) -j1 check-floorplan
 	$(MAKE) -j1 signoff-early

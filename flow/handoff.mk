@@ -77,7 +77,7 @@ $(HANDOFF_WORK)/block_timing.tsv: $(LAYOUT_DEF) $(HANDOFF_WORK)/constraints.sdc 
 # STAGE REPORT AND MANIFEST
 stage-report:
 	@mkdir -p $(HANDOFF)
-	$(PYTHON) flow/stage_report.py $(BUILD) --outline $(OUTLINE) --out $(HANDOFF)/stage_report.txt \
+	$(PYTHON) flow/stage_report.py $(BUILD) --outline $(OUTLINE_VALUES) --out $(HANDOFF)/stage_report.txt \
 	  $(if $(VARIANT),--no-functional-eco)
 
 handoff: $(HANDOFF_FILES) $(HANDOFF_WORK)/block_timing.tsv stage-report
@@ -95,7 +95,7 @@ HANDOFF_CHECKED := $(addprefix $(HANDOFF)/$(VIEW),.lef .v _func.sdc _ss.lib _ff.
 
 handoff-check: $(HANDOFF_CHECKED)
 	status=0; \
-	$(PYTHON) flow/check_lef.py $(HANDOFF)/$(VIEW).lef $(HANDOFF)/$(VIEW).v --outline $(OUTLINE) \
+	$(PYTHON) flow/check_lef.py $(HANDOFF)/$(VIEW).lef $(HANDOFF)/$(VIEW).v --outline $(OUTLINE_VALUES) \
 	  --straps $(HANDOFF_WORK)/supply_straps.tsv $(if $(VARIANT_SAME_LEF),--same-as $(VARIANT_SAME_LEF)) || status=1; \
 	for corner in ss ff; do \
 	  timing=$$([ $$corner = ss ] && echo "--block-timing $(HANDOFF_WORK)/block_timing.tsv"); \
@@ -107,10 +107,10 @@ handoff-check: $(HANDOFF_CHECKED)
 
 # Damaged copies of the abstract and the SS model must each fail a check.
 handoff-test: $(HANDOFF_CHECKED)
-	$(PYTHON) flow/test_handoff.py $(HANDOFF) $(HANDOFF_TEST) --outline $(OUTLINE) --view $(VIEW) \
+	$(PYTHON) flow/test_handoff.py $(HANDOFF) $(HANDOFF_TEST) --outline $(OUTLINE_VALUES) --view $(VIEW) \
 	  --straps $(HANDOFF_WORK)/supply_straps.tsv --block-timing $(HANDOFF_WORK)/block_timing.tsv
 ifneq ($(VARIANT_SAME_LEF),)
-	if $(PYTHON) flow/check_lef.py $(HANDOFF)/$(VIEW).lef $(HANDOFF)/$(VIEW).v --outline $(OUTLINE) \
+	if $(PYTHON) flow/check_lef.py $(HANDOFF)/$(VIEW).lef $(HANDOFF)/$(VIEW).v --outline $(OUTLINE_VALUES) \
 	  --same-as views/bittern_mc_2l.lef > $(HANDOFF_TEST)/same_as.log; then \
 	  echo "handoff-test: the comparison with an abstract of another size passed"; exit 1; fi
 	@echo "handoff-test: the comparison with an abstract of another size fails as it should"

@@ -20,7 +20,8 @@ VARIANT_TB_PATCHES := eco/rlast/tb.patch
 
 # OUTLINE
 # Die, core and macro channel of release 1.1.
-include $(dir $(lastword $(MAKEFILE_LIST)))../../flow/outline.mk
+VARIANT_OUTLINE := flow/outline.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))../../$(VARIANT_OUTLINE)
 
 # HAND-OFF
 # The abstract must repeat release 1.1's size and pins.
@@ -28,5 +29,6 @@ VARIANT_SAME_LEF := views/bittern_mc.lef
 
 # OWN CHECKS
 # The proof of the enable gates against release 1.1, and the assertions of
-# the valid gates, each seen to fail on a wrongly wired gate.
-VARIANT_SIGNOFF_STEPS := power-enables-equiv power-assert-test
+# the valid gates, each seen to fail on a damaged netlist or a wrongly wired
+# gate.
+VARIANT_SIGNOFF_STEPS := power-enables-equiv power-enables-equiv-test power-assert-test

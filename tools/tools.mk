@@ -16,4 +16,8 @@ LAYOUT_CMD_AT = $(LAYOUT_EXE) -threads $(1) -exit
 EQUIV_CMD = tools/eqcheck.sh $(1) $(2) $(3) $(4)
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
 
+# Two synthesized netlists compared register by register, with a clock gate
+# standing for the enable of its flops (tools/eqcheck_paired.sh).
+PAIRED_EQUIV_CMD = tools/eqcheck_paired.sh $(1) $(2) $(3)
+
 TOOL_VERSIONS = $(SYNTH_VERSION) / $(LAYOUT_VERSION) / $(EQUIV_VERSION)

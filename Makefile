@@ -352,7 +352,9 @@ power-enables-equiv-test: $(ENABLES_NETLIST) $(RELEASE_11_NETLIST)
 	  --out $(ENABLES_BUILD)/fault/damaged.v
 	if $(call PAIRED_EQUIV_CMD,$(ENABLES_BUILD)/fault/paired,$(RELEASE_11_NETLIST),$(ENABLES_BUILD)/fault/damaged.v); then \
 	  echo "power-enables-equiv-test: the damaged netlist was proved equal"; exit 1; fi
-	@echo "power-enables-equiv-test: the damaged netlist fails as it should"
+	grep -q "points that differ.*g_lane\[0\]\.u_lane\.history_s08\[[01]\]\[0\]" $(ENABLES_BUILD)/fault/paired/run.log \
+	  || { echo "power-enables-equiv-test: the check did not name the damaged history rows"; exit 1; }
+	@echo "power-enables-equiv-test: the damaged netlist fails on its history rows, as it should"
 endif
 
 # RELEASE 1.2: VALID GATES

@@ -905,3 +905,128 @@ release 1.1 register by register. A group gated by a valid bit holds another
 value in cycles that carry no valid. Each such group has an assertion that
 whenever the stage that reads it holds a valid sample, its gate was open in
 the cycle that loaded it.
+
+Gates as built
+~~~~~~~~~~~~~~
+
+The power patch comes in two parts, ``variants/power/enables.patch`` and
+``variants/power/valid.patch``, applied in that order after the release 1.1
+patch. Together they add 158 gates and 8 registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - gates
+     - flops
+     - gate enable
+     - part
+   * - V history of each lane, one gate a depth row and slot
+     - 112
+     - 1,792
+     - ``hist_load_s07_dup[k][s]``
+     - enables
+   * - footprint window stage w1 (``xa_w1`` to ``yb_w1``, ``empty_w1``)
+     - 1
+     - 69
+     - ``valid_w0``
+     - enables
+   * - footprint window stage w2 (``win_w2``, ``empty_w2``)
+     - 1
+     - 57
+     - ``valid_w1``
+     - enables
+   * - lanes s09 (``v_rows_s09``, ``format_s09``)
+     - 4
+     - 648
+     - ``fire_s08``
+     - valid
+   * - lanes s10 (``v_low_s10``, ``v_carry_s10``, ``v_high_s10``,
+       ``format_s10``)
+     - 4
+     - 144
+     - ``fire_s09``
+     - valid
+   * - lanes s11 (``v_middle_s11``, ``v_carry_s11``, ``v_high_s11``,
+       ``format_s11``)
+     - 4
+     - 108
+     - ``fire_s10``
+     - valid
+   * - lanes s12 (``out_sample_s12``)
+     - 4
+     - 64
+     - ``fire_s11``
+     - valid
+   * - OBMC s11, one gate a lane and one for the beat fields
+     - 5
+     - 55
+     - ``beat_valid_s10``
+     - valid
+   * - OBMC s12
+     - 5
+     - 102
+     - ``valid_s11``
+     - valid
+   * - OBMC s13
+     - 5
+     - 206
+     - ``valid_s12``
+     - valid
+   * - OBMC s14
+     - 5
+     - 69
+     - ``valid_s13``
+     - valid
+   * - tile buffer read word of each column bank (``rd_word_s02``)
+     - 4
+     - 480
+     - new ``cb_read_s01[c]``, a read without write of that bank at s00
+     - valid
+   * - decompressor carry of each row bank (``carry``)
+     - 4
+     - 320
+     - new ``carry_row_s4[r]``, a valid row of that bank at s4 that is not
+       the tile's last
+     - valid
+
+The ``fire`` bits and the OBMC valids mark a V result of any pass, so the
+running blend of an OBMC position is written on every pass that covers it.
+``hold_wr_s14`` and ``hold_addr_s14`` stay on the free clock, because they
+drive the enables of the hold entries' own gates. The carry keeps its write
+multiplexer behind its gate, because the decompressor's advance is known
+only in the cycle of the write, so its gate opens for every row that may
+write and the carry holds release 1.1's values.
+
+The other held registers were left as they are. Their load enables are
+decodes of a state or a handshake of the same cycle (the sequencer's command
+and instruction registers, the footprint release memory, the AXI descriptor
+and length stores, the affine accumulators), so a gate on them would need a
+new register that foresees the load one cycle ahead.
+
+The enable gates load their registers in the cycles of release 1.1, except
+that every gate is held open while the core's reset is asserted, where
+release 1.1 held these registers. None of them has a reset, so their value
+after a reset is free in either release. ``make VARIANT=power
+power-enables-equiv`` proves a copy with the new gates' reset input tied low
+equal to release 1.1 register by register, at the netlists of the two RTLs,
+each netlist proved against its own RTL.
+
+A group behind a valid gate holds its last value in cycles without a valid,
+where release 1.1 loaded whatever the stage before held. Every one of them
+has an assertion in the patched RTL that whenever the stage that reads it
+holds a valid sample, its gate was open at the edge that loaded it. ``make VARIANT=power
+power-assert-test`` wires each gate's enable wrongly in turn and wants the
+assertion of that module to stop the bench (``variants/power/faults``).
+
+RTL freeze of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's RTL is frozen at the commit that adds this section: the
+released RTL with the release 1.1 patch and the two parts of the power
+patch, hashed ``1676c53b725a`` in the order of ``variants/power/design.json``.
+Its netlist has 98,938 cells, 27,690 flops and 333 clock gates, against
+103,915, 27,682 and 175 for release 1.1. The enable multiplexers that the
+gates replace account for most of the 4,977 fewer cells. On release 1.1's
+core it starts at 64.87% (``flow/outline.py``), below the 66% that the
+outline was fixed for, because the outline stays that of release 1.1.

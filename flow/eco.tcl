@@ -86,7 +86,29 @@ foreach inst [$block getInsts] {
   lappend early $inst
 }
 
-if {$setup >= 0 && $hold >= $hold_floor && $electrical == 0 && [llength $surplus] == 0 && [llength $early] == 0} {
+# FILTER REGISTER FANOUT
+# A register of the filter pipeline (the lanes, the OBMC blender and the
+# window sequencer's control, stages 5 to 12) drives at most 24 sinks.
+# Synthesis can map a copy onto more, so the loads beyond the nearest 16 go
+# behind a buffer.
+set max_sinks 24
+set wide {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^(g_lane\[[0-9]+\]\.u_lane|u_obmc|u_window_seq)\.} $name]} continue
+  if {![regexp {_s([0-9][0-9])([^0-9]|$)} $name -> stage] || [scan $stage %d] < 5 || [scan $stage %d] > 12} continue
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} continue
+  set sinks [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr sinks }
+  }
+  if {$sinks > $max_sinks} { lappend wide $inst }
+}
+puts "eco: [llength $wide] filter registers over $max_sinks sinks"
+
+if {$setup >= 0 && $hold >= $hold_floor && $electrical == 0 && [llength $surplus] == 0 && [llength $early] == 0 && [llength $wide] == 0} {
   puts $report "changed 0"
   close $report
   puts "eco: nothing to mend"
@@ -139,10 +161,27 @@ foreach net_name $deep_nets {
 if {[llength $early]} {
   puts $report "port_registers_moved $moved"
 }
+foreach inst $wide {
+  lassign [$inst getLocation] x y
+  set loads {}
+  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    lappend loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] [$iterm getInst] [[$iterm getMTerm] getName]]
+  }
+  set far [lrange [lsort -integer -index 0 $loads] 16 end]
+  # Instance names keep their escaped brackets, as get_pins wants them.
+  set pins [lmap load $far { get_pins "[[lindex $load 1] getName]/[lindex $load 2]" }]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins
+  puts "eco: [llength $far] loads of [$inst getName] behind a buffer"
+}
+if {[llength $wide]} {
+  puts $report "filter_registers_buffered [llength $wide]"
+}
 if {$electrical} {
   repair_design
 }
-if {$setup < 0} {
+if {$setup < 0 || [llength $wide]} {
   repair_timing -setup -setup_margin 2
 }
 

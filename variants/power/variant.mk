@@ -32,3 +32,10 @@ VARIANT_SAME_LEF := views/bittern_mc.lef
 # the valid gates, each seen to fail on a damaged netlist or a wrongly wired
 # gate.
 VARIANT_SIGNOFF_STEPS := power-enables-equiv power-enables-equiv-test power-assert-test
+
+# CLOCK TREE
+# The s10 registers of the lanes sit behind their valid gate, so they leave
+# the group that one skew buffer delays (see flow/cts_repair.tcl). On that
+# buffer the gated branch reached 78 ps of clock slew at SS, and s10 keeps
+# 136 ps of setup without the borrowed time.
+export LANE_SKEW_REGISTERS = h_s07|v_(one|two|neg|fix)_s08|window_s08

@@ -146,7 +146,8 @@ $(FLOORPLAN_DEF): $(STAMPS)/floorplan
 floorplan: $(FLOORPLAN_DEF)
 
 PLACE_DEF := $(BUILD)/place/bittern_mc.def
-PLACE_INPUTS := $(FLOORPLAN_DEF) flow/config.mk flow/bittern_mc.sdc flow/scan_stitch.tcl flow/pins.tcl flow/place_repair.tcl flow/export.tcl
+PLACE_INPUTS := $(FLOORPLAN_DEF) flow/config.mk flow/bittern_mc.sdc flow/scan_stitch.tcl flow/pins.tcl flow/place_repair.tcl flow/export.tcl \
+                $(PIN_ABSTRACT)
 
 $(STAMPS)/place: FORCE | $(FLOORPLAN_DEF)
 	$(call stamp,$(PLACE_INPUTS) $(LAYOUT_TOOL_FILES),$(RUN_SETTINGS))

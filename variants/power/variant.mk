@@ -4,6 +4,8 @@
 # top-level Makefile reads this file when it is called with VARIANT=power,
 # and the flow's configuration reads it as the outline.
 
+VARIANT_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
 # PRODUCT
 VARIANT_VIEW := bittern_mc_power
 VARIANT_BUILD := build/flow_power
@@ -21,10 +23,12 @@ VARIANT_TB_PATCHES := eco/rlast/tb.patch
 # OUTLINE
 # Die, core and macro channel of release 1.1.
 VARIANT_OUTLINE := flow/outline.mk
-include $(dir $(lastword $(MAKEFILE_LIST)))../../$(VARIANT_OUTLINE)
+include $(VARIANT_DIR)../../$(VARIANT_OUTLINE)
 
-# HAND-OFF
-# The abstract must repeat release 1.1's size and pins.
+# PINS AND HAND-OFF
+# Every signal pin takes its place from release 1.1's abstract, and the
+# abstract of release 1.2 must repeat that one's size and pins.
+export PIN_ABSTRACT = $(abspath $(VARIANT_DIR)../../views/bittern_mc.lef)
 VARIANT_SAME_LEF := views/bittern_mc.lef
 
 # OWN CHECKS

@@ -228,14 +228,19 @@ ECO_DEF := $(ECO_DIR)/bittern_mc.def
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/bittern_mc/eco
 
 $(STAMPS)/eco: FORCE | $(FINAL_DEF)
-	$(call stamp,$(FINAL_DEF) flow/bittern_mc.sdc flow/eco.tcl flow/timing_setup.tcl flow/final_setup.tcl $(LAYOUT_TOOL_FILES),$(RUN_SETTINGS))
+	$(call stamp,$(FINAL_DEF) flow/bittern_mc.sdc flow/eco.tcl flow/mode_slack.tcl flow/timing_setup.tcl flow/final_setup.tcl $(LAYOUT_TOOL_FILES),$(RUN_SETTINGS))
 
+# The shift mode is timed in a session of its own first, at the slow corner.
 $(ECO_DEF): $(STAMPS)/eco
 	rm -rf $(ECO_DIR) $(ECO_RESULTS)
-	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
+	mkdir -p $(ECO_DIR)/shift $(ECO_RESULTS)
+	ODB_FILE=$(abspath $(FINAL_DIR)/bittern_mc.odb) SDC_FILE=$(abspath flow/bittern_mc.sdc) MODE=shift CORNER=slow \
+	  OUT=$(abspath $(ECO_DIR)/shift) $(LAYOUT_CMD) flow/mode_slack.tcl > $(BUILD)/eco_shift.log 2>&1 \
+	  || { tail -30 $(BUILD)/eco_shift.log; exit 1; }
 	cp $(FINAL_DIR)/bittern_mc.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FINAL_DIR)/bittern_mc.sdc $(ECO_RESULTS)/6_final.sdc
 	ODB_FILE=$(abspath $(FINAL_DIR)/bittern_mc.odb) SDC_FILE=$(abspath flow/bittern_mc.sdc) \
+	  SHIFT_SETUP_WNS=$$(awk '$$1 == "setup_wns_ps" { print $$2 }' $(ECO_DIR)/shift/slack.txt) \
 	  ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb OUT=$(abspath $(ECO_DIR)) \
 	  DONT_USE_CELLS="$$($(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
 	  FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \

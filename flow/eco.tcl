@@ -108,7 +108,16 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $wide] filter registers over $max_sinks sinks"
 
-if {$setup >= 0 && $hold >= $hold_floor && $electrical == 0 && [llength $surplus] == 0 && [llength $early] == 0 && [llength $wide] == 0} {
+# SHIFT MODE
+# The flow times the functional mode only. Paths that only the shift mode
+# times, such as test mode's bypass of the reset synchronizer into the port
+# gates, are mended here when a shift session of their own found them short
+# (SHIFT_SETUP_WNS).
+set shift_setup [expr {[info exists ::env(SHIFT_SETUP_WNS)] ? $::env(SHIFT_SETUP_WNS) : 0.0}]
+puts $report "before_shift_setup_wns_ps $shift_setup"
+
+if {$setup >= 0 && $hold >= $hold_floor && $electrical == 0 && [llength $surplus] == 0 && [llength $early] == 0 && [llength $wide] == 0
+    && $shift_setup >= 0} {
   puts $report "changed 0"
   close $report
   puts "eco: nothing to mend"
@@ -183,6 +192,18 @@ if {$electrical} {
 }
 if {$setup < 0 || [llength $wide]} {
   repair_timing -setup -setup_margin 2
+}
+if {$shift_setup < 0} {
+  set ::env(SIGNOFF_MODE) shift
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  # With a margin of 2 ps the reset bypass into cmd_ready of release 1.2
+  # came out at +3.7 ps by our timer, so these paths keep 20 ps in hand.
+  repair_timing -setup -setup_margin 20
+  unset ::env(SIGNOFF_MODE)
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  puts "eco: shift mode setup mended from $shift_setup ps"
 }
 
 # HOLD AT THE INPUT PORTS

@@ -80,6 +80,19 @@ Runs
      - +18.0
      - +6.3
      - 58.5 (s06 74.2, s09 132.7)
+     - none; sign-off's frozen check failed on the pins
+   * - c
+     - every signal pin placed from release 1.1's abstract
+     - +40.7 (shift -10.7)
+     - +9.0
+     - 41.2 (s08 83.0, s11 124.3)
+     - none; setup in shift mode at SS
+   * - c, ECO again
+     - the ECO round times the shift mode in a session of its own and mends
+       its setup with 20 ps in hand
+     - +40.7 (shift +21.6)
+     - +9.0
+     - 41.2
      - none
 
 Run a met setup and hold and the power goal, and failed two of our own
@@ -98,6 +111,31 @@ ps at the typical corner against sign-off's 60. s10 kept 136 ps of setup,
 so it no longer needs the borrowed time, and release 1.2 leaves it out of
 the skew group (``LANE_SKEW_REGISTERS`` in its settings). In run b the
 worst clock slew at SS is 59.5 ps and s10 keeps 107 ps.
+
+Sign-off's slack, electrical and frozen checks on run b
+(``--only slack,clocks,electrical,frozen,sdc,constrained`` into a folder of
+its own) passed slack (36 of 36 items) and electrical, and failed frozen::
+
+  FAIL  frozen       2 of 4 items passed, 290 s
+        fail pins: 761 changes: apb_paddr[0] (was M5 197.088 319.596 197.112 319.68, is M5 2.976 319.596 3.0 319.68), ...
+        fail pin_order: 740 changes: ...
+
+The pin placer had placed release 1.2's pins from its own placement, on the
+right edges but in other places. ``flow/pins.tcl`` now places every signal
+pin at the layer and rectangle of an abstract named by ``PIN_ABSTRACT``,
+release 1.1's committed ``views/bittern_mc.lef`` for release 1.2, and the
+pin placer then has none left. On run b's placement that gave all 764 pins
+of release 1.1's final layout exactly, by a comparison of the two DEFs. The
+clocks check of that run was stopped, since the layout was to be rebuilt.
+
+With release 1.1's pins (run c) the AXI paths closed at +41.0 ps, but our
+shift-mode report found ``rst_n`` to ``cmd_ready`` at -10.7 ps at SS: in
+shift mode ``test_mode`` takes the reset synchronizer out of the path, and
+the flow, which times the functional mode, had put that branch of ``rst_n``
+behind a chain of five repair buffers. The ECO round now times the shift
+mode in a session of its own first and, where it is short, mends it in that
+mode with 20 ps in hand (2 ps gave +3.7 ps). Release 1.0, 1.1 and the
+derivative have over 100 ps there, so their ECO rounds do not change.
 
 Power of run a
 --------------

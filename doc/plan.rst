@@ -1030,3 +1030,27 @@ Its netlist has 98,938 cells, 27,690 flops and 333 clock gates, against
 gates replace account for most of the 4,977 fewer cells. On release 1.1's
 core it starts at 64.87% (``flow/outline.py``), below the 66% that the
 outline was fixed for, because the outline stays that of release 1.1.
+
+Layout of release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is built by the same scripts from its own netlist, with its
+settings in ``variants/power/variant.mk`` and its build in
+``build/flow_power``. It keeps release 1.1's die, core and macro places,
+which the scripts derive from ``flow/outline.mk``, and its pins: every
+signal pin takes the layer and rectangle that release 1.1's committed
+abstract gives it, so the pin placer has none left to place. Its
+configuration holds the final layout to release 1.1's ports, pins, pin order
+and outline with a ``[frozen]`` table, and its abstract must repeat release
+1.1's size and signal pins (``flow/check_lef.py --same-as``).
+
+Apart from the pins, one setting differs from release 1.1 (run r14). The
+lanes' s10 registers sit
+behind their valid gate, so they no longer take the skew buffer that lends
+s09 about 20 ps: behind the gate that buffer drove 36 registers with 78 ps
+of clock slew at SS, and s10 keeps over 100 ps of setup without the loan.
+Two flow changes serve every product and change nothing in the layouts of
+release 1.0, 1.1 and the derivative: the ECO round buffers the loads of a
+filter register beyond its nearest 16 where it drives more than 24 sinks,
+and it times the shift mode in a session of its own and mends that mode's
+setup where it is short.

@@ -180,6 +180,39 @@ router's and the deck's markers.
      - 16,709
      - 68.5%
      - 95,357
+   * - r14 a (release 1.2, power patch)
+     - 1676c53b725a (patched)
+     - ECO round
+     - +20.4
+     - 0.0
+     - +5.9
+     - 0
+     - 0
+     - 19,348
+     - 67.3%
+     - 113,767
+   * - r14 b (release 1.2)
+     - 1676c53b725a (patched)
+     - ECO round
+     - +18.0
+     - 0.0
+     - +6.3
+     - 0
+     - 0
+     - 19,364
+     - 67.3%
+     - 114,327
+   * - r14 c (release 1.2, pins of 1.1)
+     - 1676c53b725a (patched)
+     - ECO round
+     - +40.7
+     - 0.0
+     - +9.0
+     - 0
+     - 0
+     - 19,437
+     - 67.5%
+     - 115,442
 
 Records:
 
@@ -220,3 +253,11 @@ Records:
 * ``r12_clean_signoff.rst``: ``make signoff`` of both products from a clean
   checkout, their figures and manifests, and the release run of
   BITTERN-MC-2L.
+* ``r13_power_analysis.rst``: release 1.1's sign-off power report summed by
+  cell kind and register group, the clock-gate counts of the two layouts,
+  and the gating plan that followed.
+* ``r14_power_closure.rst``: release 1.2 from its power patch to a closed
+  layout: the placed and tree timing against release 1.1, the runs and the
+  checks they failed (a filter copy over 24 sinks, clock slew behind a gate,
+  pins placed anew, setup in shift mode), and the power of the first layout
+  by cell kind and register group.

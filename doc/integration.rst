@@ -13,6 +13,14 @@ budgets. Its views are named ``bittern_mc_2l.*`` and are built by
 inside keeps the name ``bittern_mc``. An SoC library therefore holds one of
 the two products, never both.
 
+Release 1.2 of the 4-lane block takes release 1.1's place unchanged at its
+edges: the same size, pins, pin order, function, clocks and budgets, with
+less power. Its views are named ``bittern_mc_power.*`` and are built by
+``make VARIANT=power handoff`` into ``build/flow_power/handoff``, again with
+the cell named ``bittern_mc``. Its abstract repeats release 1.1's size and
+every signal pin's layer and rectangle, which the hand-off check compares.
+Its timing models differ from release 1.1's, because the layout is new.
+
 Hand-off views
 --------------
 

@@ -534,11 +534,13 @@ signoff-product: $(LAYOUT_DEF)
 
 # The layouts build first, side by side in folders of their own, because the
 # final layout of release 1.1 is the frozen start of release 1.2. The
-# products then sign off side by side, each with its log in build/, with
-# four jobs each so that the three stay within the machine's memory.
+# products then sign off in two slots, each with its log in build/: the
+# machine's memory holds two sign-off runs of the 4-lane block and no more
+# (with three at once the kernel stopped release 1.1's for memory). Release
+# 1.2 takes one slot, and release 1.1 and then the derivative the other.
 SIGNOFF_PRODUCTS := $(if $(VARIANT),$(VARIANT),1.1 2l power)
+SIGNOFF_SLOTS := $(if $(VARIANT),$(VARIANT),power 1.1:2l)
 SIGNOFF_LAYOUTS := $(sort $(SIGNOFF_PRODUCTS) $(if $(filter power,$(SIGNOFF_PRODUCTS)),1.1))
-SIGNOFF_PRODUCT_JOBS := $(if $(word 3,$(SIGNOFF_PRODUCTS)),4,6)
 
 signoff:
 	@mkdir -p build; \
@@ -552,17 +554,19 @@ signoff:
 	for entry in $$pids; do \
 	  wait $${entry%%:*} || failed="$$failed layout_$${entry#*:}"; \
 	done; \
+	rm -f $(foreach product,$(SIGNOFF_PRODUCTS),build/signoff_$(product).status); \
 	pids=""; \
-	for product in $(SIGNOFF_PRODUCTS); do \
-	  echo "signoff: product $$product, log build/signoff_$$product.log"; \
-	  $(MAKE) VARIANT=$$(variant_of $$product) SIGNOFF_JOBS=$(SIGNOFF_PRODUCT_JOBS) signoff-product \
-	    > build/signoff_$$product.log 2>&1 & pids="$$pids $$!:$$product"; \
+	for slot in $(SIGNOFF_SLOTS); do \
+	  ( for product in $$(echo $$slot | tr ':' ' '); do \
+	      echo "signoff: product $$product, log build/signoff_$$product.log"; \
+	      if $(MAKE) VARIANT=$$(variant_of $$product) signoff-product > build/signoff_$$product.log 2>&1; then \
+	        echo pass > build/signoff_$$product.status; else echo fail > build/signoff_$$product.status; fi; \
+	    done ) & pids="$$pids $$!"; \
 	done; \
-	for entry in $$pids; do \
-	  wait $${entry%%:*} || failed="$$failed $${entry#*:}"; \
-	done; \
+	wait $$pids; \
 	for product in $(SIGNOFF_PRODUCTS); do \
 	  grep -E '^(signoff: |SIGNOFF )' build/signoff_$$product.log; \
+	  grep -qx pass build/signoff_$$product.status 2>/dev/null || failed="$$failed $$product"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every step of every product passed"

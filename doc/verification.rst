@@ -718,3 +718,77 @@ Known gaps
   predict an error flag from a damaged tile that no filter reads.
 * The throughput figure, the fetch volume and the 17-cycle latency are not
   predicted here. The run limits are measured figures.
+
+Release 1.2
+-----------
+
+The testbench of release 1.1 is locked for release 1.2, and release 1.2's
+design file runs exactly its twelve runs on the patched RTL. The gates
+change no cycle at the ports, so every run takes release 1.1's cycle count
+(the workload 35,571), and every sample keeps its 17 edges under the RTL
+latency assertion.
+
+The gates that take the place of an enable multiplexer are proved equal to
+release 1.1 register by register (the specification's section on release
+1.2). The groups behind a valid gate hold other values than release 1.1 in
+cycles without a valid, and each has an assertion in the patched RTL that
+the stage that reads it, when it holds a valid sample, was loaded with its
+gate open. ``make VARIANT=power power-assert-test`` applies each fault of
+``variants/power/faults`` to a copy of the patched RTL, runs one run, and
+wants that run to stop on the assertion of the module the fault changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - group, and the wrong enable
+     - run
+     - message
+   * - ``lane_s09``
+     - lane s09, on ``fire_s09`` instead of ``fire_s08``
+     - basic
+     - ``V result at s09 without its gate open at the load``
+   * - ``lane_s10``
+     - lane s10, on ``fire_s08``
+     - basic
+     - ``V result at s10 without its gate open at the load``
+   * - ``lane_s11``
+     - lane s11, on ``fire_s11``
+     - basic
+     - ``V result at s11 without its gate open at the load``
+   * - ``lane_s12``
+     - lane s12, on ``fire_s10``
+     - basic
+     - ``V result at s12 without its gate open at the load``
+   * - ``obmc_s11``
+     - OBMC s11 of lane 0, on ``valid_s11``
+     - basic
+     - ``V result at s11 with gates 00001 closed at the load``
+   * - ``obmc_s12``
+     - OBMC s12 beat fields, on ``valid_s12``
+     - basic
+     - ``V result at s12 with gates 10000 closed at the load``
+   * - ``obmc_s13``
+     - OBMC s13, on ``valid_s11``
+     - basic
+     - ``V result at s13 with gates 11111 closed at the load``
+   * - ``obmc_s14``
+     - OBMC s14, open only for V results that leave as samples
+     - obmc
+     - ``V result at s14 with gates 11111 closed at the load``
+   * - ``tile_word``
+     - tile buffer read words, on the next column bank's read
+     - basic
+     - ``read data of column banks 0010 loaded with the gate closed``
+   * - ``tile_carry``
+     - decompressor carry, on the next row bank's flag
+     - basic
+     - ``row 0 assembled from a carry written with its gate closed``
+
+The ``obmc_s14`` fault is the mistake of finding P1, a gate that opens only
+for samples that leave. The basic run has no OBMC position that a pass only
+updates, so the ``obmc`` run stands for it. Each run stops at the assertion,
+so these runs do not show whether the bench's own data checks would also
+catch the faults. A first version of the carry's fault wired the gate's pin
+past the signal that the assertion samples; the assertion stayed silent and
+the bench failed on data, so the gate's enable pin now takes that signal.

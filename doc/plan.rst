@@ -1002,7 +1002,16 @@ The other held registers were left as they are. Their load enables are
 decodes of a state or a handshake of the same cycle (the sequencer's command
 and instruction registers, the footprint release memory, the AXI descriptor
 and length stores, the affine accumulators), so a gate on them would need a
-new register that foresees the load one cycle ahead.
+new register that foresees the load one cycle ahead and keeps the
+multiplexer behind it, as the carry does. We counted on the workload run,
+in a scratch copy of the RTL with counters that were not kept, how often
+such foreseeing registers would open: the footprint generator's warp,
+window, allocation and emitter registers in 1% to 19% of cycles, the affine
+projection in 10%, the sequencer's command and overlap registers in 3% to
+6%, and the decompressor pipeline in 53%, not near its fill bound as we had
+assumed. By the estimate above, gates on those 2,472 flops would save about
+2.9 mW more. Release 1.2 meets its goal without them, so they stay the
+reserve.
 
 The enable gates load their registers in the cycles of release 1.1, except
 that every gate is held open while the core's reset is asserted, where

@@ -534,12 +534,14 @@ signoff-product: $(LAYOUT_DEF)
 
 # The layouts build first, side by side in folders of their own, because the
 # final layout of release 1.1 is the frozen start of release 1.2. The
-# products then sign off in two slots, each with its log in build/: the
-# machine's memory holds two sign-off runs of the 4-lane block and no more
-# (with three at once the kernel stopped release 1.1's for memory). Release
-# 1.2 takes one slot, and release 1.1 and then the derivative the other.
+# products then sign off in two slots, each with its log in build/. The
+# main process of a sign-off run of the 4-lane block grows to 16.5 GB, and
+# the machine's memory holds one such run beside the derivative's, not two:
+# with release 1.1 and 1.2 at once the kernel stopped release 1.1's run for
+# memory. Release 1.1 and then release 1.2 take one slot, the derivative the
+# other.
 SIGNOFF_PRODUCTS := $(if $(VARIANT),$(VARIANT),1.1 2l power)
-SIGNOFF_SLOTS := $(if $(VARIANT),$(VARIANT),power 1.1:2l)
+SIGNOFF_SLOTS := $(if $(VARIANT),$(VARIANT),1.1:power 2l)
 SIGNOFF_LAYOUTS := $(sort $(SIGNOFF_PRODUCTS) $(if $(filter power,$(SIGNOFF_PRODUCTS)),1.1))
 
 signoff:

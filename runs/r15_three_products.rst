@@ -94,13 +94,26 @@ registers and was not affected. The five survivors of the draw:
        inverted
      - no
 
-The arrays are now packed (commit ``FIXCOMMIT``): the history in the enable
-part of the patch, the OBMC arrays in the valid part. The sign-off's own
-front-end script then reads the RTL with no memory left. Our synthesis
-names the packed registers by flat index (``history_s08[100]`` for
+We packed the arrays (commit ``a0dc9e1``): the history in the enable part
+of the patch, the OBMC arrays in the valid part. The sign-off's own
+front-end script then read the RTL with no memory left. Our synthesis names
+the packed registers by flat index (``history_s08[100]`` for
 ``history_s08[1][2][4]``), and the register-by-register proof of the enable
-gates still passes, with the registers paired by behaviour where the names
-differ. The bench passes all thirteen runs on the changed RTL. None of the
-survivors above was built by hand in this run; which of them the mutation
-check proves equivalent once it can model the design, and which change the
-ports, is for the next sign-off run.
+gates still passed, with the registers paired by behaviour where the names
+differ. The bench passed all thirteen runs on the changed RTL. But the
+netlist changed (98,801 cells), and its layout (run r14 d: setup +33.8 ps at
+SS, hold +6.0 ps at FF after the ECO round, shift +115.4 ps) left one
+global-route overflow::
+
+  violation type: Vertical congestion
+        comment: capacity:32 usage:33 congestion:1
+        bbox = (78.6600, 40.4700) - (79.2300, 41.0400) on Layer -
+
+Detailed routing had no violation there, but our route check fails on any
+overflow, and CI runs it. There was no time left in the session to find the
+cause, sign the new layout off and rebuild its views, so the change was
+taken back: the patches are again those that run r15 signed off, and
+``rtl`` and ``mutants`` of release 1.2 stand in ``signoff/pending``. None of
+the five survivors above was built by hand. Which of them the mutation check
+proves equivalent once it can model the design, and which change the ports,
+is for the sign-off of the packed arrays.

@@ -213,6 +213,39 @@ router's and the deck's markers.
      - 19,437
      - 67.5%
      - 115,442
+   * - r14 d (release 1.2, packed arrays; taken back)
+     - packed
+     - ECO round
+     - +33.8
+     - 0.0
+     - +6.0
+     - 1
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - r15 (release 1.2, ``make signoff``, sign-off FAIL on rtl, mutants)
+     - 1676c53b725a (patched)
+     - GDS
+     - +32.3
+     - 0.0
+     - +7.4
+     - 0
+     - 0
+     - 19,437
+     - 68.1%
+     - 115,442
+   * - r15 (BITTERN-MC-2L, ``make signoff``)
+     - 2-lane patched
+     - GDS
+     - +9.7
+     - 0.0
+     - +9.6
+     - 0
+     - 0
+     - 16,709
+     - 68.5%
+     - 95,357
 
 Records:
 
@@ -261,3 +294,7 @@ Records:
   checks they failed (a filter copy over 24 sinks, clock slew behind a gate,
   pins placed anew, setup in shift mode), and the power of the first layout
   by cell kind and register group.
+* ``r15_three_products.rst``: ``make signoff`` of the three products from
+  clean checkouts, the memory that two 4-lane sign-off runs need, the
+  sign-off of release 1.2 with its two misses and their cause, and the
+  packed arrays that were tried and taken back.

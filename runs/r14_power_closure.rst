@@ -94,6 +94,13 @@ Runs
      - +9.0
      - 41.2
      - none
+   * - d
+     - the V history and the OBMC stage arrays packed (run r15), taken
+       back
+     - +33.8 (shift +115.4)
+     - +6.0
+     - not reported
+     - one global-route overflow
 
 Run a met setup and hold and the power goal, and failed two of our own
 checks. ``g_lane[1].u_lane.slot_s07_dup[3][0]`` drove 25 sinks. The copy

@@ -792,3 +792,44 @@ so these runs do not show whether the bench's own data checks would also
 catch the faults. A first version of the carry's fault wired the gate's pin
 past the signal that the assertion samples; the assertion stayed silent and
 the bench failed on data, so the gate's enable pin now takes that signal.
+
+The mutation check of release 1.2's sign-off (run r15) caught 25 of 30
+mutants, under the 85% wanted, and could not try the survivors for
+equivalence, because its front end reads the gated V history and OBMC
+arrays as memories that it cannot model. We built the five survivors by
+hand in a copy of the patched RTL (the lane and coefficient ones in lane 2
+only, through a lane index added to the copy) and ran the thirteen runs on
+each, with the RTL assertions off as the mutation check has them. Verilator
+5 keeps assertions on unless ``--no-assert`` is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - runs
+     - effect at the ports
+   * - ``bmc_lane.sv`` 538, bit 1 of the V warp code inverted in lane 2, tap 1
+     - all pass
+     - none. Bit 1 is a digit of tap 0, and tap 1 registers only bits 6 to
+       14 of its code
+   * - ``bmc_cmd.sv`` 300, ``beat_count[1]`` stuck at 0 in ``S_BEATS``
+     - all pass on the hold input of that line; six runs fail where the
+       stuck bit is the value loaded in ``S_BEATS``
+     - none on the hold input, because ``beat_count`` is 0 outside
+       ``S_BEATS``. Which input the check mutated is not known. If it is
+       the read at line 311, a dropped command of 4 or more beats could
+       take the wrong frame-start bit for a pending configuration; a case
+       with a pending commit and such a command would show it, and the
+       locked bench has none (open)
+   * - ``bmc_obmc.sv`` 230, reset value of ``valid_s14`` inverted
+     - all pass without assertions; with them the gate assertion of s14
+       stops every run
+     - none, as in release 1.1
+   * - ``bmc_tile_buf.sv`` 126, reset value of ``ce_s00`` set
+     - all pass, with one bank or all sixteen
+     - none. The SRAM reads in reset, and every real read reloads the word
+       before it is used
+   * - ``bmc_coef_pkg.sv`` 281, warp row index 147 made 146
+     - all pass
+     - none for tap 1, whose coefficient in row 147 is 0; row 146 still
+       matches its own item first

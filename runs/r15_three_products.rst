@@ -113,7 +113,11 @@ Detailed routing had no violation there, but our route check fails on any
 overflow, and CI runs it. There was no time left in the session to find the
 cause, sign the new layout off and rebuild its views, so the change was
 taken back: the patches are again those that run r15 signed off, and
-``rtl`` and ``mutants`` of release 1.2 stand in ``signoff/pending``. None of
-the five survivors above was built by hand. Which of them the mutation check
-proves equivalent once it can model the design, and which change the ports,
-is for the sign-off of the packed arrays.
+``rtl`` and ``mutants`` of release 1.2 stand in ``signoff/pending``.
+
+We then built the five survivors by hand (``doc/verification.rst``). Four
+change nothing at the ports, and the beat-count survivor changes nothing
+where it is the hold input of its line; only a reading of it that no run of
+the locked bench plays could reach a port. Whether the mutation check proves
+them equivalent once it can model the design is for the sign-off of the
+packed arrays.

@@ -31,7 +31,16 @@ Run r12 had release 1.1 beside the derivative, whose run stays near 10 GB.
 the derivative in the other (commit ``c2f13d0``). No call of the target in
 that form has run yet. After the second call, release 1.1's sign-off ran on
 its own on the same build, with four jobs and a swap file of 16 GB added to
-the machine for the session.
+the machine for the session, followed by the power report steps that its
+killed run had left (91 minutes, beside other runs)::
+
+  PASS  mutants      2 of 2 items passed, 5418 s
+  SIGNOFF PASS bittern_mc-rlast: 29 passed; not applicable: lock, antenna, levels, faults, record
+  power-groups-test: the damaged report fails as it should
+
+It recorded release 1.1's figures of run r12 unchanged, and every other own
+step of release 1.1 had passed in the second call, the 1.0 and 1.1 stage
+digests of run r08 among them.
 
 Results of the second call
 --------------------------

@@ -39,7 +39,7 @@ include tools/views.mk
 -include tools/scan.mk
 
 .PHONY: power-assert-test power-enables-equiv power-enables-equiv-test gate-report layout power-check power-groups power-groups-test all variant-src synth synth-lanes2 floorplan place cts route final eco views ci signoff signoff-early \
-        reports report-timing reports-test check-route check-route-test \
+        reports report-timing reports-test check-route check-route-test route-overflow-test \
         variant-sim variant-sim-one check-place check-place-test check-outline check-outline-test check-floorplan check-floorplan-test equiv run-signoff signoff-product ci-bench ci-flow ci-2l ci-variant ci-variant-bench ci-power check-eco clean FORCE
 
 all: place views
@@ -188,18 +188,37 @@ ROUTE_INPUTS := $(CTS_DEF) flow/config.mk flow/post_place.mk flow/bittern_mc.sdc
 $(STAMPS)/route: FORCE | $(CTS_DEF)
 	$(call stamp,$(ROUTE_INPUTS) $(LAYOUT_TOOL_FILES),$(RUN_SETTINGS))
 
-# Global route stops on overflow, so detailed routing starts only without it.
+# A full global route stops on overflow, but the incremental routes after
+# its repairs accept some, so the route summary counts what the saved global
+# route still has.
 $(ROUTE_DEF): $(STAMPS)/route
 	rm -rf $(BUILD)/grt $(BUILD)/route $(ORFS_WORK)/reports/asap7/bittern_mc/base/congestion*.rpt
 	$(ORFS) do-5_1_grt > $(BUILD)/grt.log 2>&1 || { tail -30 $(BUILD)/grt.log; exit 1; }
 	$(call EXPORT,5_1_grt,$(BUILD)/grt,TREE=1 SDC_FILE=$(abspath flow/bittern_mc.sdc))
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/route.log 2>&1 || { tail -30 $(BUILD)/route.log; exit 1; }
 	$(call EXPORT,5_route,$(BUILD)/route,TREE=1 ROUTED=1 SDC_FILE=$(abspath flow/bittern_mc.sdc))
-	$(PYTHON) flow/route_summary.py $(ORFS_WORK)/logs/asap7/bittern_mc/base $(ORFS_WORK)/reports/asap7/bittern_mc/base \
-	  > $(BUILD)/route/route_summary.txt
-	@cat $(BUILD)/route/timing.txt $(BUILD)/route/route_summary.txt
 
-route: $(ROUTE_DEF)
+ROUTE_SUMMARY := $(BUILD)/route/route_summary.txt
+OVERFLOW_DIR := $(BUILD)/route/overflow
+$(ROUTE_SUMMARY): $(ROUTE_DEF) flow/grt_overflow.tcl flow/grt_setup.tcl flow/route_summary.py
+	rm -rf $(OVERFLOW_DIR)
+	ODB_FILE=$(ORFS_RESULTS)/5_1_grt.odb OUT=$(abspath $(OVERFLOW_DIR)) \
+	  $(LAYOUT_CMD) flow/grt_overflow.tcl > $(BUILD)/route/overflow.log 2>&1 || { tail -20 $(BUILD)/route/overflow.log; exit 1; }
+	$(PYTHON) flow/route_summary.py $(ORFS_WORK)/logs/asap7/bittern_mc/base $(ORFS_WORK)/reports/asap7/bittern_mc/base \
+	  $(OVERFLOW_DIR)/overflow.txt > $@
+	@cat $(BUILD)/route/timing.txt $@
+
+route: $(ROUTE_SUMMARY)
+
+# The count must see overflow on the same routes once the layer adjustment
+# takes three more points of every layer's tracks.
+route-overflow-test: $(ROUTE_DEF)
+	rm -rf $(BUILD)/overflow_test
+	ODB_FILE=$(ORFS_RESULTS)/5_1_grt.odb OUT=$(abspath $(BUILD)/overflow_test) OVERFLOW_TEST_ADJUSTMENT=0.13 \
+	  $(LAYOUT_CMD) flow/grt_overflow.tcl > $(BUILD)/overflow_test.log 2>&1 || { tail -20 $(BUILD)/overflow_test.log; exit 1; }
+	if grep -qx 'grt_overflow 0' $(BUILD)/overflow_test/overflow.txt; then \
+	  echo "route-overflow-test: no overflow counted at the raised adjustment"; exit 1; fi
+	@echo "route-overflow-test: $$(cat $(BUILD)/overflow_test/overflow.txt) at the raised adjustment, as it should"
 
 FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/bittern_mc.def
@@ -424,11 +443,11 @@ reports:
 reports-test:
 	$(PYTHON) flow/test_checks.py $(REPORTS) $(LAYOUT_DIR) $(OUTLINE_VALUES) flow/bittern_mc.sdc
 
-check-route: $(ROUTE_DEF)
-	$(PYTHON) flow/check_route.py $(BUILD)/route/timing.txt $(BUILD)/route/route_summary.txt signoff/pending
+check-route: $(ROUTE_SUMMARY)
+	$(PYTHON) flow/check_route.py $(BUILD)/route/timing.txt $(ROUTE_SUMMARY) signoff/pending
 
 # Router violations that no pending row lists must fail the check.
-check-route-test: $(ROUTE_DEF)
+check-route-test: $(ROUTE_SUMMARY)
 	mkdir -p $(BUILD)/check_route_test
 	sed 's/^drt_violations .*/drt_violations 3/' $(BUILD)/route/route_summary.txt > $(BUILD)/check_route_test/route_summary.txt
 	grep -v '^bittern_mc:routing' signoff/pending > $(BUILD)/check_route_test/pending || true
@@ -514,9 +533,9 @@ SIGNOFF_STEPS := $(if $(VARIANT_OUTLINE),,check-outline check-outline-test) $(VA
 SIGNOFF_RTL := $(RTL_FILES)
 endif
 
-layout: $(LAYOUT_DEF)
+layout: $(LAYOUT_DEF) $(ROUTE_SUMMARY)
 
-signoff-product: $(LAYOUT_DEF)
+signoff-product: $(LAYOUT_DEF) $(ROUTE_SUMMARY)
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $(VIEW): $$step"; \
@@ -622,6 +641,7 @@ ci-flow:
 	$(MAKE) -j1 signoff-early
 	$(MAKE) -j1 check-route
 	$(MAKE) -j1 check-route-test
+	$(MAKE) -j1 route-overflow-test
 	$(MAKE) -j1 rlast
 	$(MAKE) -j1 rlast-digests
 	$(MAKE) -j1 rlast-equiv
@@ -636,7 +656,7 @@ ci-power:
 # until the ECO round, so its route stage may miss hold by a few ps. CI
 # takes it through the ECO round and judges the layout after it, with the
 # route stage's overflow and router violations.
-check-eco: $(ECO_DEF)
+check-eco: $(ECO_DEF) $(ROUTE_SUMMARY)
 	awk '/^changed 1/ { changed = 1 } { value[$$1] = $$2 } END { prefix = changed ? "after_" : "before_"; \
 	  print "setup_wns_ps", value[prefix "setup_wns_ps"]; print "hold_wns_ps", value[prefix "hold_wns_ps"] }' \
 	  $(ECO_DIR)/eco.txt > $(ECO_DIR)/timing.txt

@@ -75,7 +75,7 @@ $(HANDOFF_WORK)/block_timing.tsv: $(LAYOUT_DEF) $(HANDOFF_WORK)/constraints.sdc 
 	rm -rf $(HANDOFF_WORK)/probe
 
 # STAGE REPORT AND MANIFEST
-stage-report:
+stage-report: $(ROUTE_SUMMARY)
 	@mkdir -p $(HANDOFF)
 	$(PYTHON) flow/stage_report.py $(BUILD) --outline $(OUTLINE_VALUES) --out $(HANDOFF)/stage_report.txt \
 	  $(if $(VARIANT),--no-functional-eco)

@@ -17,17 +17,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("logs")
     parser.add_argument("reports")
+    parser.add_argument("overflow", help="overflow.txt, counted again on the saved global route")
     args = parser.parse_args()
 
     # GLOBAL ROUTE
-    # The last call of the step writes its congestion report only where edges
-    # stay over capacity, one entry each.
     grt = read(os.path.join(args.logs, "5_1_grt.log"))
     if not re.search(r"^Total\s+\d+\s+\d+\s+[\d.]+%", grt, re.M):
         sys.exit("route_summary: no congestion table in the global route log")
-    last = os.path.join(args.reports, "congestion_post_recover_power.rpt")
-    overflow = len(re.findall(r"^violation type:", read(last), re.M)) if os.path.exists(last) else 0
-    print(f"grt_overflow {overflow}")
+    counted = re.fullmatch(r"grt_overflow (\d+)\n", read(args.overflow))
+    if not counted:
+        sys.exit(f"route_summary: {args.overflow} holds no overflow count")
+    print(f"grt_overflow {counted.group(1)}")
 
     # DETAILED ROUTE
     drt = read(os.path.join(args.logs, "5_2_route.log"))

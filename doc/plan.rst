@@ -1040,15 +1040,14 @@ gates replace account for most of the 4,977 fewer cells. On release 1.1's
 core it starts at 64.87% (``flow/outline.py``), below the 66% that the
 outline was fixed for, because the outline stays that of release 1.1.
 
-Sign-off of run r15 stopped on this RTL. The V history and the lanes'
-entries of eight OBMC stage arrays are unpacked arrays whose entries sit
-behind gates of their own. Sign-off's front end reads such an array as a
-memory, which can have only one write clock, so its RTL check stopped and
-its mutation check could not model the design. Packing the arrays cures
-that without changing a register or a cycle, but it changes the synthesized
-netlist, and the first layout of it had one global-route overflow. That
-change was taken back, so the frozen RTL is still ``1676c53b725a``, and the
-packed arrays with a closed layout are the next step (``signoff/pending``).
+One change followed the freeze, after the sign-off of run r15 stopped on it.
+The V history and the lanes' entries of eight OBMC stage arrays were
+unpacked arrays whose entries sit behind gates of their own. Sign-off's
+front end reads such an array as a memory, which can have only one write
+clock, so its RTL check stopped and its mutation check could not model the
+design. They are packed now, which changes no register and no cycle. The
+frozen RTL is hashed ``123437b23fa8``, and its netlist has 98,801 cells,
+27,690 flops and 333 clock gates.
 
 Layout of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~

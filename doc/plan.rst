@@ -1047,7 +1047,8 @@ front end reads such an array as a memory, which can have only one write
 clock, so its RTL check stopped and its mutation check could not model the
 design. They are packed now, which changes no register and no cycle. The
 frozen RTL is hashed ``123437b23fa8``, and its netlist has 98,801 cells,
-27,690 flops and 333 clock gates.
+27,690 flops and 333 clock gates, and starts at 64.86% on release 1.1's
+core.
 
 Layout of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1071,4 +1072,7 @@ Two flow changes serve every product and change nothing in the layouts of
 release 1.0, 1.1 and the derivative: the ECO round buffers the loads of a
 filter register beyond its nearest 16 where it drives more than 24 sinks,
 and it times the shift mode in a session of its own and mends that mode's
-setup where it is short.
+setup where it is short. A third change is in the route summary only: it
+counts the global route's overflow again on the saved database, because the
+router's last congestion report can repeat an earlier call's markers (run
+r16).

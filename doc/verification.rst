@@ -793,14 +793,18 @@ catch the faults. A first version of the carry's fault wired the gate's pin
 past the signal that the assertion samples; the assertion stayed silent and
 the bench failed on data, so the gate's enable pin now takes that signal.
 
-The mutation check of release 1.2's sign-off (run r15) caught 25 of 30
-mutants, under the 85% wanted, and could not try the survivors for
-equivalence, because its front end reads the gated V history and OBMC
-arrays as memories that it cannot model. We built the five survivors by
-hand in a copy of the patched RTL (the lane and coefficient ones in lane 2
-only, through a lane index added to the copy) and ran the thirteen runs on
-each, with the RTL assertions off as the mutation check has them. Verilator
-5 keeps assertions on unless ``--no-assert`` is given.
+In run r15 the mutation check could not model release 1.2, because its
+front end read the gated V history and OBMC arrays as memories, and it
+caught 25 of 30. With the arrays packed, the check of run r16 catches 27 of
+30 mutants (one of them by a hang) and 19 of 20 in control logic, and it
+proves three more equivalent and draws others in their place. Two of the
+five survivors of run r15 are among the proved ones: bit 1 of the V warp
+code in lane 2 and ``beat_count[1]`` stuck at 0 in ``S_BEATS``, so the
+reading of the latter that could have reached a port is closed. We built
+the four survivors by hand in a copy of the patched RTL and ran the
+thirteen runs on each, with the RTL assertions off as the mutation check
+has them (Verilator 5 keeps assertions on unless ``--no-assert`` is given).
+The first three are the survivors of run r15 with the same results.
 
 .. list-table::
    :header-rows: 1
@@ -808,20 +812,7 @@ each, with the RTL assertions off as the mutation check has them. Verilator
    * - survivor
      - runs
      - effect at the ports
-   * - ``bmc_lane.sv`` 538, bit 1 of the V warp code inverted in lane 2, tap 1
-     - all pass
-     - none. Bit 1 is a digit of tap 0, and tap 1 registers only bits 6 to
-       14 of its code
-   * - ``bmc_cmd.sv`` 300, ``beat_count[1]`` stuck at 0 in ``S_BEATS``
-     - all pass on the hold input of that line; six runs fail where the
-       stuck bit is the value loaded in ``S_BEATS``
-     - none on the hold input, because ``beat_count`` is 0 outside
-       ``S_BEATS``. Which input the check mutated is not known. If it is
-       the read at line 311, a dropped command of 4 or more beats could
-       take the wrong frame-start bit for a pending configuration; a case
-       with a pending commit and such a command would show it, and the
-       locked bench has none (open)
-   * - ``bmc_obmc.sv`` 230, reset value of ``valid_s14`` inverted
+   * - ``bmc_obmc.sv`` 232, reset value of ``valid_s14`` inverted
      - all pass without assertions; with them the gate assertion of s14
        stops every run
      - none, as in release 1.1
@@ -833,3 +824,15 @@ each, with the RTL assertions off as the mutation check has them. Verilator
      - all pass
      - none for tap 1, whose coefficient in row 147 is 0; row 146 still
        matches its own item first
+   * - ``bmc_tile_dec.sv`` 574 (control), reset value of
+       ``bank_rows[0]`` made 4
+     - all pass
+     - none seen. Row bank 0 then holds back the count of complete rows
+       only when it has closed four rows more than are complete, in place of
+       none, so a row whose bank 0 write still waits behind reads of that
+       bank is counted complete early. A probe in the hand-built copy saw
+       that happen in twelve of the thirteen runs (3 to 60 cycles a run, none
+       in ``coefs``), and every run still passed its check of each sample.
+       Whether any order of fills and reads lets a read of bank 0 meet the
+       word before that write is not known, and the locked bench has no case
+       aimed at it (open)

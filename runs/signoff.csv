@@ -46,17 +46,17 @@ bittern_mc_2l,timed_endpoints,105028
 bittern_mc_2l,wire_length_um,1.02045e+06
 bittern_mc_power,bench_cycles,35571
 bittern_mc_power,bench_samples_per_kcycle,2331
-bittern_mc_power,cell_area_um2,19436.5
-bittern_mc_power,cell_power_mw,43.21
+bittern_mc_power,cell_area_um2,19404.5
+bittern_mc_power,cell_power_mw,43.196
 bittern_mc_power,core_area_um2,62123.4
 bittern_mc_power,die_area_um2,64355.4
 bittern_mc_power,excepted_endpoints,1778
 bittern_mc_power,exceptions,13
-bittern_mc_power,hold_slack_ns,0.007438
+bittern_mc_power,hold_slack_ns,0.004684
 bittern_mc_power,max_delays_ns,0.7407
 bittern_mc_power,period_ns,0.7407
-bittern_mc_power,power_mw,168.846
-bittern_mc_power,setup_slack_ns,0.032325
-bittern_mc_power,synth_cells,98938
+bittern_mc_power,power_mw,168.692
+bittern_mc_power,setup_slack_ns,0.033415
+bittern_mc_power,synth_cells,98801
 bittern_mc_power,timed_endpoints,115896
-bittern_mc_power,wire_length_um,1.16416e+06
+bittern_mc_power,wire_length_um,1.19196e+06

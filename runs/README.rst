@@ -213,7 +213,8 @@ router's and the deck's markers.
      - 19,437
      - 67.5%
      - 115,442
-   * - r14 d (release 1.2, packed arrays; taken back)
+   * - r14 d (release 1.2, packed arrays; taken back; overflow as the stale
+       report gave it, 0 by the count of r16)
      - packed
      - ECO round
      - +33.8
@@ -246,6 +247,39 @@ router's and the deck's markers.
      - 16,709
      - 68.5%
      - 95,357
+   * - r16 (release 1.1, clean ``make signoff``)
+     - 48b83a9cd3c8 (patched)
+     - GDS
+     - +47.0
+     - 0.0
+     - +4.7
+     - 0
+     - 0
+     - 19,812
+     - 67.4%
+     - 113,286
+   * - r16 (BITTERN-MC-2L, clean ``make signoff``)
+     - 2-lane patched
+     - GDS
+     - +9.7
+     - 0.0
+     - +9.6
+     - 0
+     - 0
+     - 16,709
+     - 68.5%
+     - 95,357
+   * - r16 (release 1.2, packed arrays, clean ``make signoff``, release)
+     - 123437b23fa8 (patched)
+     - GDS
+     - +33.4
+     - 0.0
+     - +4.7
+     - 0
+     - 0
+     - 19,405
+     - 68.1%
+     - 114,332
 
 Records:
 
@@ -298,3 +332,8 @@ Records:
   clean checkouts, the memory that two 4-lane sign-off runs need, the
   sign-off of release 1.2 with its two misses and their cause, and the
   packed arrays that were tried and taken back.
+* ``r16_release_1_2.rst``: the stale congestion report behind the overflow
+  of r14 d and the count that replaced it, the packed arrays put back, ``make
+  signoff`` of the three products from a clean checkout with SIGNOFF PASS on
+  each, release 1.2's figures and power by register group before and after,
+  its manifest and its release run.
